@@ -1,0 +1,222 @@
+Traunsee-HRM interface specification
+====================================
+
+This document gives what is seen at the ports and registers of ``hrm``, and
+the outcome wherever requests meet on one address or resource. Behaviour
+behind the ports is in the Traunsee-HRM specification.
+
+Ports
+-----
+
+Every port is synchronous to the clock given. ``p`` is the pipeline, 0 to 3.
+
+Update inputs, west edge, pipeline 0 northmost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================  =====  =======  =====================================
+port                      width  clock    meaning
+========================  =====  =======  =====================================
+``upd{p}_valid``          1      clk      an update is on the bus this cycle
+``upd{p}_release``        1      clk      1 release, 0 enqueue
+``upd{p}_port``           4      clk      port of the pipeline
+``upd{p}_prio``           3      clk      priority
+``upd{p}_bytes``          14     clk      byte count
+========================  =====  =======  =====================================
+
+The stream has no backpressure. The other fields are ignored when
+``upd{p}_valid`` is low.
+
+Admit and pause outputs, east edge, pipeline 0 northmost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipeline's admit ports come first, then its pause ports.
+
+========================  =====  =======  =====================================
+port                      width  clock    meaning
+========================  =====  =======  =====================================
+``adm{p}_valid``          1      clk      the decision for the update on the
+                                          inputs seven cycles earlier
+``adm{p}_admit``          1      clk      1 admitted; 0 dropped, or a release
+                                          that underflowed
+``adm{p}_pool``           2      clk      0 min guarantee, 1 shared,
+                                          2 headroom, 3 dropped
+``pause{p}_valid``        1      clk      a pause frame request this cycle
+``pause{p}_port``         4      clk      port of the pipeline
+``pause{p}_xoff``         8      clk      bit *i* set: priority *i* paused;
+                                          cleared: resume
+``pause{p}_quanta``       16     clk      the quanta register
+========================  =====  =======  =====================================
+
+When ``adm{p}_valid`` or ``pause{p}_valid`` is low the other outputs of that
+group are zero.
+
+AXI4-Lite slave, north edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All on ``axi_clk``: ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_awaddr[15:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[15:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``. Protection signals are not
+ported.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====================================================
+port                width  meaning
+==================  =====  ====================================================
+``clk``             1      core clock, north centre
+``rst_n``           1      core reset, active low, synchronous to ``clk``
+``axi_clk``         1      AXI clock, ``clk`` divided by two, rising edges
+                           aligned with every second rising edge of ``clk``
+``axi_rst_n``       1      AXI reset, active low, synchronous to ``axi_clk``
+``scan_en``         1      scan shift enable, south; also the clock gates'
+                           test enable; low in functional mode
+``scan_in``         8      scan chain inputs, south
+``scan_out``        8      scan chain outputs, south; driven low until the
+                           chains are stitched
+==================  =====  ====================================================
+
+AXI transfers
+-------------
+
+The slave handles one write and one read at a time, independently.
+
+Write. When ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, no write
+response is waiting and ``axi_rst_n`` is high, the slave raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle, ending with
+the handshake edge. The register is written at the next ``axi_clk`` edge
+after the handshake edge, with ``s_axi_wstrb`` selecting the bytes, and the
+core sees the new value from the ``clk`` cycle that follows that edge.
+``s_axi_bvalid`` rises at the same edge as the write and holds until
+``s_axi_bready``.
+
+Read. When ``s_axi_arvalid`` is high, no read is in progress and
+``axi_rst_n`` is high, the slave raises ``s_axi_arready`` for one cycle.
+``s_axi_rvalid`` rises one or more cycles after the handshake and holds, with
+its data and response, until ``s_axi_rready``. Only a pair counter read waits
+for the core; the number of cycles is not fixed.
+
+=======  =========  ===========================================================
+resp     code       when
+=======  =========  ===========================================================
+OKAY     0          a mapped register
+SLVERR   2          a pair counter read that meets a core reset, or is issued
+                    while the core is in reset
+DECERR   3          an address outside the map; a write there changes nothing
+                    and a read returns zero
+=======  =========  ===========================================================
+
+Writes to read-only registers change nothing and answer OKAY.
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address; unused bits read zero and
+ignore writes. Configuration registers reset to zero with ``axi_rst_n``, and
+keep their value through ``rst_n``.
+
+Control and pools
+~~~~~~~~~~~~~~~~~
+
+=======  ===============  ======  ======  =======================================
+offset   name             bits    access  meaning
+=======  ===============  ======  ======  =======================================
+0x0000   CONTROL          0       RW      pause issue enable
+0x0004   STATUS           0       RO      the core is in reset, as the slave
+                                          sees it
+                          1       RO      a pair counter read waits for the core
+0x0008   ERRORS           3:0     W1C     sticky release underflow, one bit per
+                                          pipeline; cleared by ``rst_n`` or by
+                                          writing 1
+0x0010   SHARED_SIZE      25:0    RW      shared pool size in bytes
+0x0014   RESERVE_SIZE     25:0    RW      common reserve in bytes
+0x0018   QUANTA           15:0    RW      quanta carried by every pause
+0x001C   REFRESH          15:0    RW      refresh interval in clocks; 0 never
+0x0020   LOCK_TICKS       2:0     RW      *N*, ticks of lock after a change;
+                                          7 acts as 6
+0x0024   LOCK_PERIOD      15:0    RW      a lock tick every LOCK_PERIOD + 1
+                                          clocks
+0x0040   POOL_SIZE0..3    25:0    RW      pipeline pool sizes, at 0x0040 +
+                                          4 x pipeline
+=======  ===============  ======  ======  =======================================
+
+Profiles
+~~~~~~~~
+
+Profile *k* (0 to ``PROFILES`` - 1) is at 0x0100 + 16 x *k*. Offsets of
+profiles at or above ``PROFILES`` are outside the map.
+
+=======  ===============  ======  ======  =======================================
+offset   name             bits    access  meaning
+=======  ===============  ======  ======  =======================================
++0x0     FACTOR           3:0     RW      factor code *f*, 2^(*f* - 7); 11 to
+                                          15 act as 10
++0x4     MIN_GUARANTEE    17:0    RW      *G* in bytes
++0x8     XON_OFFSET       25:0    RW      XON hysteresis in bytes
+=======  ===============  ======  ======  =======================================
+
+Pairs and ports
+~~~~~~~~~~~~~~~
+
+==================  ===================  ======  ======  ============================
+offset              name                 bits    access  meaning
+==================  ===================  ======  ======  ============================
+0x0800 + 4 x pair   PROFILE_INDEX        see     RW      the pair's profile; width
+                                         note            ceil(log2(``PROFILES``))
+0x1000 + 4 x port   HEADROOM_SIZE        19:0    RW      port headroom size in bytes
+0x2000 + 8 x pair   COUNTER_LOW          31:0    RO      word bits 31:0; the read
+                                                         takes a snapshot of the
+                                                         whole word from the core
+0x2004 + 8 x pair   COUNTER_HIGH         31:0    RO      bits 63:32 of the last
+                                                         snapshot, whatever its pair
+0x3000 + 4 x port   HEADROOM_USAGE       19:0    RO      port headroom usage
+0x3100 + 4 x pipe   PIPE_SHARED          27:0    RO      pipeline shared usage *U*
+0x3110 + 4 x pipe   PIPE_BORROW          27:0    RO      pipeline borrow
+0x3120              TOTAL_SHARED         29:0    RO      block shared total
+0x3124              TOTAL_BORROW         29:0    RO      block borrow total
+==================  ===================  ======  ======  ============================
+
+``pair`` is the pair index and ``port`` the port index. The registers at
+0x3000 and above are read from the core directly; the value is one that the
+register held during the read transfer. The block totals are those of the
+centre adder register.
+
+Where requests meet
+-------------------
+
+===========================================  ==================================================
+case                                         outcome
+===========================================  ==================================================
+same pair in consecutive cycles              each update sees every earlier one (forwarding);
+                                             the admits are those of the updates in order
+same pair two cycles apart                   as above, from the X register
+same port, two priorities in turn            the second sees the port headroom usage after the
+                                             first
+a pair changes state while locked            the change waits in the target, and is applied on
+                                             the tick that ends the lock if it still differs
+two ports of a pipeline request a pause      one per cycle, round robin from the pointer
+refresh pulse while a port's vector changes  one pause, carrying the vector of its issue cycle
+counter read of a pair with updates in       the word includes every update that was in stage
+flight                                       L before the read was served, and no later one
+counter read under a continuous stream       waits until that pipeline's stage L is empty
+configuration write while updates flow       a stage uses the register content of its own
+                                             cycle: profile index, profile fields and free pool
+                                             in stage L; guarantee, limit and XON offset are
+                                             carried from stage L; headroom size, pool size
+                                             and reserve in stage A; pool sizes for the others'
+                                             borrow three cycles earlier; quanta at pause
+                                             arbitration
+``rst_n`` during traffic                     updates on the pins in cycles *j* with ``rst_n``
+                                             low in any of *j* to *j*\ +6 get no admit; the
+                                             update in the first cycle after the reset is
+                                             admitted normally against zero usage
+``rst_n`` with a counter read waiting        the read is answered with SLVERR; no data
+``axi_rst_n`` during traffic                 configuration returns to zero at once; updates
+                                             continue and enqueues of one byte or more are
+                                             dropped; a pending read or write is abandoned
+                                             without a response
+AXI access in the first cycle after reset    accepted normally
+===========================================  ==================================================

@@ -1,0 +1,370 @@
+Traunsee-HRM specification
+==========================
+
+Traunsee-HRM (level ``hrm``) is the headroom and shared-buffer admission
+manager for four packet pipelines of a 12.8 Tb/s switch. Each pipeline sends
+one enqueue or release update per clock, and the block returns an admit
+decision for every update exactly seven clocks later, with no backpressure.
+The block keeps byte counters for the 512 port-priority pairs of its four
+pipelines in eight 64x64 1R1W SRAMs (``fakeregfile_64x64``), computes dynamic
+thresholds from the free shared pool, and raises and clears PFC pause for each
+pair. It is implemented flat on ASAP7 at 850 MHz.
+
+Ports, registers and the outcome of colliding requests are given in the
+Traunsee-HRM interface specification. This document gives the behaviour, the
+pipeline, the clocking and the physical plan.
+
+Terms
+-----
+
+==================  ==========================================================
+term                meaning
+==================  ==========================================================
+pair                ``{pipeline[1:0], port[3:0], priority[2:0]}``, 512 in all
+pair index          the pair as a 9-bit number, pipeline in the top bits
+port index          ``{pipeline[1:0], port[3:0]}``, 64 in all
+bank                ``port[3]``; bank 0 holds ports 0 to 7, bank 1 ports 8 to 15
+bank address        ``{port[2:0], priority[2:0]}``
+cycle *k*           the clock period that ends with rising edge *k* of ``clk``
+register content    what a register holds during a cycle, that is, after the
+                    edge that starts the cycle
+==================  ==========================================================
+
+A value "in cycle *k*" is always a register's content during cycle *k*. A
+register written "at the end of cycle *k*" holds the new value from cycle
+*k+1* on.
+
+Sizes and widths
+----------------
+
+==============================  =======  =====================================
+quantity                        bits     note
+==============================  =======  =====================================
+update byte count *B*           14       0 to 16,383
+pair min-guarantee usage *m*    18       word bits 17:0
+pair shared usage *s*           26       word bits 43:18
+pair headroom usage *h*         20       word bits 63:44
+profile min guarantee *G*       18
+profile factor code *f*         4        codes 0 to 10, see Limit
+profile XON offset              26
+shared size, reserve size       26
+pipeline pool size              26
+port headroom size              20
+port headroom usage             20
+pipeline shared usage *U*       28
+pipeline borrow                 28
+block totals                    30
+limit                           29
+lock ticks *N*                  3        0 to 6
+lock count                      3        holds up to *N* + 1
+==============================  =======  =====================================
+
+``PROFILES``, the number of threshold profiles, is a parameter from 4 to 16.
+It sets the width of a pair's profile index to ceil(log2(``PROFILES``)) bits.
+An index at or above ``PROFILES`` selects an all-zero profile. The planned
+value is 8.
+
+Counters
+--------
+
+Each pair has one 64-bit word in the SRAM bank of its pipeline and port:
+min-guarantee usage in bits 17:0, shared usage in bits 43:18 and headroom
+usage in bits 63:44. A word is valid only after the pair's first update since
+the core reset. Each pair has a written flag, a flip-flop cleared by the core
+reset and set when the pair's word is written. A pair whose flag is clear
+reads as zero, so the SRAMs need no initialisation, and an update in the first
+cycle after a reset is handled normally.
+
+Each port has a headroom usage counter (64 in all), the sum of the headroom
+usage of its eight pairs. Each pipeline has a shared usage register *U*, the
+sum of the shared usage of its 128 pairs.
+
+Admission
+---------
+
+An enqueue of *B* bytes on a pair with usage (*m*, *s*, *h*) is checked whole
+against one pool at a time, in this order, and takes the first that fits:
+
+1. Min guarantee: *m* + *B* <= *G*. Then *m* grows by *B*, and the admit
+   reports pool 0.
+2. Shared: *s* + *B* <= limit, and *s* + *B* < 2^26, and the pipeline pool
+   check passes (see Pool totals). Then *s* and *U* grow by *B*, and the admit
+   reports pool 1.
+3. Headroom: port headroom usage + *B* <= port headroom size. Then *h* and the
+   port headroom usage grow by *B*, and the admit reports pool 2. Headroom
+   takes what the shared check refuses, because packets sent before the pause
+   takes effect must not be lost.
+4. Otherwise the packet is dropped: the admit reports not admitted and pool
+   3, and nothing changes.
+
+An enqueue that fails the shared check (step 2) is *refused by the shared
+check*, whether it then goes to headroom or is dropped. Its pair's pause
+decision takes that into account.
+
+A release of *B* bytes is taken from headroom first, then shared, then min
+guarantee:
+
+=====================================  ==========================================
+condition                              new usage
+=====================================  ==========================================
+*h* >= *B*                             *h* - *B*, *s*, *m*
+*h* < *B* <= *h* + *s*                 0, *h* + *s* - *B*, *m*
+*h* + *s* < *B* <= *h* + *s* + *m*     0, 0, *h* + *s* + *m* - *B*
+*B* > *h* + *s* + *m* (underflow)      0, 0, 0
+=====================================  ==========================================
+
+The port headroom usage falls by what the release took from *h*, and *U* by
+what it took from *s*. An underflow clears the pair, sets the pipeline's
+sticky underflow flag and reports not admitted. Otherwise a release is
+admitted. The pool of a release's admit is 2 if *h* > 0, else 1 if *s* > 0,
+else 0, from the usage before the release.
+
+Limit
+-----
+
+The free shared pool is the shared size minus the block's total shared usage,
+clamped at zero. A pair's limit is the free pool scaled by its profile's
+factor 2^(*f* - 7): shifted right by 7 - *f* for *f* < 7, and left by *f* - 7
+for *f* >= 7. Codes 11 to 15 act as 10, so the factor runs from 2^-7 to 2^3.
+The XON level is the limit minus the profile's XON offset, clamped at zero.
+
+Pool totals
+-----------
+
+Each pipeline has a configured pool size. Its borrow is its shared usage above
+that size, max(*U* - pool size, 0), taken from a common reserve. The totals
+path sums the four pipelines' shared usage and borrow through three
+registers: one beside each pipeline, the adder at the centre of the block,
+and one beside each pipeline again. In cycle *k* a pipeline sees:
+
+- the free pool *F*\ (*k*) = max(shared size in cycle *k*-1 - sum over *q* of
+  *U*\ :sub:`q`\ (*k*-3), 0);
+- the others' borrow *O*\ (*k*) = sum over *q* other than itself of
+  max(*U*\ :sub:`q`\ (*k*-3) - pool size\ :sub:`q` in cycle *k*-3, 0).
+
+At a core reset edge all three registers are cleared and the free pool
+register is loaded with the shared size, as for a zero total.
+
+Stage L of an update in cycle *k* computes the limit from *F*\ (*k*). Stage A
+of the same update, in cycle *k*\ +1, runs the pipeline pool check against
+*O*\ (*k*\ +1), with the pipeline's own borrow taken at its current value:
+
+    pool check passes when *U* + *B* <= pool size, or
+    *O*\ (*k*\ +1) + max(*U* + *B* - pool size, 0) <= reserve size,
+
+with *U*, pool size and reserve size in cycle *k*\ +1. Since the others'
+borrow is three clocks old, up to three updates of each of the four pipelines
+can pass the check unseen by the others, so the reserve may be overdrawn by
+at most 12 x 16,383 = 196,596 bytes.
+
+Pause decision
+--------------
+
+After every update, stage W takes the pair's usage after the update
+(*m'*, *s'*, *h'*), the limit and XON level that the update's stage L
+computed, and whether the shared check refused it, and passes one command to
+stage P:
+
+- set (XOFF) when *h'* > 0, or when *s'* > 0 and either *s'* >= limit or the
+  update was refused by the shared check;
+- otherwise clear (XON) when *h'* = 0 and *s'* <= XON level;
+- otherwise hold.
+
+A pair with no shared and no headroom bytes is therefore always cleared, since
+nothing would re-evaluate it once it was paused and empty, and a pair whose
+packets go to headroom is always set. A release that underflows is judged on
+the cleared pair, so it clears.
+
+Pause and lock
+--------------
+
+Each pair has a pause state (1 means XOFF), a target state and a 3-bit lock
+count, all cleared by the core reset. A block-wide divider gives a lock tick
+every *T* clocks (*T* is the lock period register plus one). In every cycle,
+for every pair, with the command *c* from stage W (none when the pair is not
+in stage P):
+
+1. target' = 1 on set, 0 on clear, else target;
+2. count' = count - 1 on a tick when count > 0, else count;
+3. if count' = 0 and target' differs from the pause state, the pause state
+   becomes target' and the count is loaded with *N* + 1 (a change is
+   applied); otherwise the pause state holds and the count becomes count'.
+
+*N* is the lock ticks register, 0 to 6 (7 acts as 6). A change is applied at
+once unless the pair is locked (count > 0). A change that arrives while the
+pair is locked is held in the target and applied on the tick that ends the
+lock, if it still differs, without waiting for another update. Two applied
+changes of one pair are therefore at least *N* x *T* + 1 clocks apart, and a
+lock lasts between *N* x *T* + 1 and (*N* + 1) x *T* clocks. Software sets
+*N* x *T* to at least one link round trip.
+
+Because stage W passes a command and stage P applies it to its own state, an
+update right behind a change is judged against the new state.
+
+Pause generators
+----------------
+
+Each port has a generator with its 8-bit vector *V* (the pause states of its
+eight priorities), the vector *S* that it last sent, and a refresh-due flag.
+A block-wide refresh timer pulses every refresh interval clocks (interval 0:
+never). On a pulse in cycle *k*, every port with *V* != 0 sets its refresh-due
+flag at the end of cycle *k*.
+
+In cycle *k* a port requests when pause issue is enabled (control register)
+and either *V* != *S* or its refresh-due flag is set with *V* != 0. Each
+pipeline issues at most one pause per cycle: the first requesting port at or
+after its round-robin pointer, in ascending port order with wrap-around. At
+the end of cycle *k* the chosen port's *S* becomes *V*, its refresh-due flag
+is cleared, and the pointer moves to the port after it. The pause carries the
+port, *V* as the XOFF vector (a cleared bit means resume) and the quanta
+register, all as in cycle *k*, and is on the pins in cycle *k*\ +2.
+
+The core reset clears every *V*, *S*, refresh-due flag and pointer, so a reset
+sends no resume for ports that were paused; the far end resumes when its
+quanta run out.
+
+Update pipeline and latency
+---------------------------
+
+An update on the pins in cycle 0 returns its admit on the pins in cycle 7.
+Each stage is one cycle, and its results are registered at the end of it.
+
+=====  =====  ================================================================
+stage  cycle  work
+=====  =====  ================================================================
+I      0      input port registers at the west edge
+L      1      SRAM read address, written flag and profile index lookup,
+              profile fetch, limit, forwarding matches against the two older
+              updates
+A      2      read data from the selected bank, forwarding, admission compares
+              and sums, new word, port headroom usage, pipeline shared usage
+W      3      SRAM write of the new word, XON level, pause command
+P      4      lock and pause state update
+T      5      transport to the east edge, pause arbitration
+O      6      output port registers at the east edge
+=====  =====  ================================================================
+
+The SRAM reads at the end of cycle 1 and writes at the end of cycle 3. In
+stage A an update takes its pair's word from, in this order of priority:
+
+1. the W register, when the update one ahead (now in stage W) is of the same
+   pair;
+2. the X register, a copy of the word written at the end of the previous
+   cycle, when the update two ahead (now in stage P) is of the same pair,
+   because that write and this update's read fall on the same edge;
+3. the read data of the bank selected by ``port[3]``, when the pair's written
+   flag was set in stage L;
+4. zero.
+
+The forwarding matches and the bank select are computed in stage L and
+registered, so stage A sees only register-selected multiplexers. A read and a
+write of one address on the same edge is never relied on: the SRAM model
+returns an unknown word then.
+
+Pause arbitration runs in stage T of the cycle after the pause states change,
+so a pause caused by an update reaches the pins with that update's admit at
+the earliest.
+
+Counter reads
+-------------
+
+A counter read from the AXI slave uses a cycle in which stage L of the pair's
+pipeline holds no update. The slave holds the request as a level, cleared by
+the AXI reset, and the core serves it only while the level is held. The read
+passes stages L and A with the same forwarding as an update, so it returns the
+word with every update that was in stage L before it, and it writes nothing.
+It is served in the first cycle in which stage L of that pipeline is empty,
+no earlier than two clocks after the AR handshake. Under a continuous stream
+of updates on that pipeline a counter read waits until the stream has a gap.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock, and act at
+every rising edge at which they are low.
+
+``rst_n`` alone clears the written flags, the pause, target and lock states,
+the usage registers, the pool totals path, the lock and refresh timers, the
+pause generators, the sticky underflow flags and every pipeline valid.
+Configuration is kept. An update on the pins in cycle *j* is admitted in
+cycle *j*\ +7 only if ``rst_n`` is high in cycles *j* to *j*\ +6; the input
+registers take no update while ``rst_n`` is low. The core reset is stretched
+to two clocks toward the AXI slave, so that an ``axi_clk`` edge sees even a
+one-clock ``rst_n``. A counter read that is waiting when the slave sees the
+core reset is answered with SLVERR.
+
+``axi_rst_n`` alone resets the slave and the configuration registers. The
+core runs on with zero pools, so every enqueue of one byte or more is dropped.
+The slave accepts no transfer while ``axi_rst_n`` is low, and a counter read
+level is cleared, so the core abandons it.
+
+Clocks and modes
+----------------
+
+=========  ==========  ===========================================================
+clock      period      note
+=========  ==========  ===========================================================
+``clk``    1,176 ps    core, 850 MHz
+``axi_clk``  2,352 ps  divided from ``clk`` outside the block; its rising edges
+                       coincide with every second rising edge of ``clk``
+=========  ==========  ===========================================================
+
+Paths between the clocks are timed as synchronous, with no synchroniser. The
+configuration registers are on ``axi_clk``, and the core reads them directly.
+In mode ``shift`` both clocks run at 10,000 ps and ``scan_en`` is high. Every
+flip-flop is a scan flip-flop on one of eight chains of one clock each.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind a wrapper, test enable on
+``scan_en``) sit on the pipeline data registers (enabled by valid), the
+configuration registers (by write enable), the lookup state (by write) and
+the pause state of each port (by a command for that port, or a lock tick
+while a pair of the port is locked). Every enable also includes its own
+domain's reset, because the resets are synchronous and a closed gate would
+keep a register from being cleared.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival in mode ``func``: 530 ps on
+update inputs, 470 ps on admits, 640 ps on pauses and 1,180 ps each way on AXI
+against ``axi_clk``. Setup is judged at SS, 0.63 V, 100 C with 5% OCV and
+35 ps uncertainty, hold at FF as well with 8 ps.
+
+Stage A is a one-clock loop from the W register through the forwarding
+multiplexer, the sums and the compares back to the W register. From the SRAM
+side its budget is the period less uncertainty, skew and scan flip-flop setup,
+divided by the 1.05 derate, less the SRAM's clock-to-output (218 ps typical,
+240 ps with the 10% derate on a typical-only view):
+
+    (1,176 - 35 - 30 - 35) / 1.05 - 240 = 785 ps for wire and logic.
+
+The compares against guarantee, limit and headroom size run beside the three
+sums, and the channel between the two banks of a pipeline holds all of stage
+A. Stage L runs from the input registers through the 128-way profile index
+lookup, the profile fetch and the shift of the free pool to the registered
+limit, so the lookup state, profile table and shifter sit west of bank 0.
+
+Floorplan
+---------
+
+Data flows west to east. The die is 1.5 times as tall as wide, sized for 53%
+utilisation from the first synthesis. The four pipelines are horizontal
+stripes of equal height, pipeline 0 at the north. In each stripe, from west to
+east, lie the input registers and stage L, bank 0 mirrored (MY) with its pins
+facing east, a channel of at least 15 um for stage A and the W and X
+registers, bank 1 unmirrored (R0) with its pins facing west into the same
+channel, then the pause state, lock and pause generators and the output
+registers at the east edge. The SRAMs sit at the vertical centre of their
+stripe. Every row segment beside a macro is at least 15 um long so that it
+gets taps. The pool totals adder sits at mid-height near the channels, and
+the AXI slave along the north edge.
+
+Signals use M1 to M7. Pins are on M4 at the west and east edges and on M5 at
+the north and south edges. The grid is the M1 and M2 rails with a mesh on M8
+and M9, joined by via stacks, with M5 straps over each SRAM reaching its M4
+supply pins. The block's supply pins are its M9 straps. Static IR drop is held
+within 3% on each rail at 1.5 mW per SRAM. SLVT cells are at most 28% of all
+cells.
+
+The sizes measured at the first synthesis and the die derived from them are
+recorded in the run records.
