@@ -109,7 +109,12 @@ DECERR   3          an address outside the map; a write there changes nothing
                     and a read returns zero
 =======  =========  ===========================================================
 
-Writes to read-only registers change nothing and answer OKAY.
+Writes to read-only registers change nothing and answer OKAY. SLVERR and
+DECERR reads return zero. Address bits 1:0 are ignored. A new write is
+accepted one cycle after the B handshake at the earliest, and a new read one
+cycle after the R handshake. A read of a register in the cycle in which it is
+written returns the old or the new value. If ``axi_rst_n`` is low at the write
+edge, the reset wins and no response comes.
 
 Registers
 ---------
@@ -126,11 +131,13 @@ offset   name             bits    access  meaning
 =======  ===============  ======  ======  =======================================
 0x0000   CONTROL          0       RW      pause issue enable
 0x0004   STATUS           0       RO      the core is in reset, as the slave
-                                          sees it
-                          1       RO      a pair counter read waits for the core
+                                          sees it (high for two clocks after
+                                          each edge with ``rst_n`` low)
 0x0008   ERRORS           3:0     W1C     sticky release underflow, one bit per
                                           pipeline; cleared by ``rst_n`` or by
-                                          writing 1
+                                          writing 1; kept through
+                                          ``axi_rst_n``; an underflow in the
+                                          cycle of the clear wins
 0x0010   SHARED_SIZE      25:0    RW      shared pool size in bytes
 0x0014   RESERVE_SIZE     25:0    RW      common reserve in bytes
 0x0018   QUANTA           15:0    RW      quanta carried by every pause
@@ -171,7 +178,8 @@ offset              name                 bits    access  meaning
                                                          takes a snapshot of the
                                                          whole word from the core
 0x2004 + 8 x pair   COUNTER_HIGH         31:0    RO      bits 63:32 of the last
-                                                         snapshot, whatever its pair
+                                                         snapshot, whatever its pair;
+                                                         zero after ``axi_rst_n``
 0x3000 + 4 x port   HEADROOM_USAGE       19:0    RO      port headroom usage
 0x3100 + 4 x pipe   PIPE_SHARED          27:0    RO      pipeline shared usage *U*
 0x3110 + 4 x pipe   PIPE_BORROW          27:0    RO      pipeline borrow

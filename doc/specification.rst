@@ -61,8 +61,8 @@ lock count                      3        holds up to *N* + 1
 
 ``PROFILES``, the number of threshold profiles, is a parameter from 4 to 16.
 It sets the width of a pair's profile index to ceil(log2(``PROFILES``)) bits.
-An index at or above ``PROFILES`` selects an all-zero profile. The planned
-value is 8.
+An index at or above ``PROFILES`` selects a profile whose fields are all zero
+(factor 2^-7, no guarantee, no XON offset). The planned value is 8.
 
 Counters
 --------
@@ -87,9 +87,11 @@ against one pool at a time, in this order, and takes the first that fits:
 
 1. Min guarantee: *m* + *B* <= *G*. Then *m* grows by *B*, and the admit
    reports pool 0.
-2. Shared: *s* + *B* <= limit, and *s* + *B* < 2^26, and the pipeline pool
-   check passes (see Pool totals). Then *s* and *U* grow by *B*, and the admit
-   reports pool 1.
+2. Shared: *s* + *B* <= limit, and the pipeline pool check passes (see Pool
+   totals). Then *s* and *U* grow by *B*, and the admit reports pool 1. The
+   26-bit field cannot wrap: the limit is at most eight times the free pool,
+   and the free pool is at most the shared size less the pair's own usage of
+   three clocks before, so *s* stays below 8/9 of 2^26 plus three updates.
 3. Headroom: port headroom usage + *B* <= port headroom size. Then *h* and the
    port headroom usage grow by *B*, and the admit reports pool 2. Headroom
    takes what the shared check refuses, because packets sent before the pause
@@ -100,6 +102,9 @@ against one pool at a time, in this order, and takes the first that fits:
 An enqueue that fails the shared check (step 2) is *refused by the shared
 check*, whether it then goes to headroom or is dropped. Its pair's pause
 decision takes that into account.
+
+Every update writes its pair's word and sets the written flag, a dropped
+enqueue too, with the word unchanged.
 
 A release of *B* bytes is taken from headroom first, then shared, then min
 guarantee:
@@ -117,7 +122,8 @@ The port headroom usage falls by what the release took from *h*, and *U* by
 what it took from *s*. An underflow clears the pair, sets the pipeline's
 sticky underflow flag and reports not admitted. Otherwise a release is
 admitted. The pool of a release's admit is 2 if *h* > 0, else 1 if *s* > 0,
-else 0, from the usage before the release.
+else 0, from the usage before the release, also for a release that
+underflows.
 
 Limit
 -----
@@ -180,7 +186,9 @@ Pause and lock
 
 Each pair has a pause state (1 means XOFF), a target state and a 3-bit lock
 count, all cleared by the core reset. A block-wide divider gives a lock tick
-every *T* clocks (*T* is the lock period register plus one). In every cycle,
+every *T* clocks (*T* is the lock period register plus one). The divider and
+the refresh timer count from zero after the core reset, and each pulse comes
+from a register one clock after its compare. In every cycle,
 for every pair, with the command *c* from stage W (none when the pair is not
 in stage P):
 
@@ -215,7 +223,8 @@ and either *V* != *S* or its refresh-due flag is set with *V* != 0. Each
 pipeline issues at most one pause per cycle: the first requesting port at or
 after its round-robin pointer, in ascending port order with wrap-around. At
 the end of cycle *k* the chosen port's *S* becomes *V*, its refresh-due flag
-is cleared, and the pointer moves to the port after it. The pause carries the
+is cleared (also when a refresh pulse falls in the same cycle, so only one
+pause goes out), and the pointer moves to the port after it. The pause carries the
 port, *V* as the XOFF vector (a cleared bit means resume) and the quanta
 register, all as in cycle *k*, and is on the pins in cycle *k*\ +2.
 

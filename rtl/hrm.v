@@ -1,5 +1,5 @@
 module hrm #(
-    parameter PROFILES = 8
+    parameter PROFILES = 5
 ) (
     // update inputs
     input upd0_valid,

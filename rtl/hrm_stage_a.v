@@ -63,7 +63,7 @@ wire [19:0] pair_headroom = a_word[63:44];
 
 // enqueue sums
 wire [18:0] min_sum = {1'b0, pair_min} + {5'd0, a_bytes};
-wire [26:0] shared_sum = {1'b0, pair_shared} + {13'd0, a_bytes};
+wire [25:0] shared_sum = pair_shared + {12'd0, a_bytes};
 wire [20:0] headroom_sum = {1'b0, pair_headroom} + {7'd0, a_bytes};
 wire [28:0] usage_sum = {1'b0, shared_usage} + {15'd0, a_bytes};
 wire [20:0] port_sum = {1'b0, port_usage} + {7'd0, a_bytes};
@@ -80,7 +80,7 @@ wire [31:0] reserve_room = {6'd0, pool_size} + {6'd0, reserve_size} - {4'd0, sha
 
 wire min_fits = !min_room[19];
 wire pool_fits = !pool_room[29] || !reserve_room[31];
-wire shared_fits = !limit_room[29] && !shared_sum[26] && pool_fits;
+wire shared_fits = !limit_room[29] && pool_fits;
 wire headroom_fits = !port_room[21];
 
 wire to_min = min_fits;

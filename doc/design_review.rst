@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below was shown with a
+failing case, and the plan was changed as stated. Findings R1 to R9 come from
+that review. Findings P1 to P4 were found while the specification was written
+from the plan, by working the same kind of cases through it.
+
+The run names in the last column are runs of the top-level testbench
+(``+test=NAME``) or flow runs recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A pair below its limit whose next packet does not fit, or whose
+       pipeline pool and reserve are full, sends every later packet to
+       headroom with shared usage unchanged, so XOFF never fires and
+       headroom fills with no pause sent.
+     - serious
+     - XOFF is desired when the pair holds headroom bytes, or its shared
+       usage is above zero and at or above the limit or just refused. XON
+       also needs zero headroom bytes.
+     - bench run ``test=pools`` (1,500 and 9,600-byte packets across the
+       limit; full pipeline pool and reserve)
+   * - R2
+     - Clock gates froze lock counts of an idle port, and kept synchronous
+       resets from clearing gated registers.
+     - serious
+     - Every gate enable includes its own domain's reset. The pause state of
+       a port is also clocked on each lock tick while a pair of it is locked.
+     - bench runs ``test=pause_lock``, ``test=core_reset``,
+       ``test=axi_reset``, on RTL and on both netlists (gate simulation)
+   * - R3
+     - With a zero limit a pair at zero usage met both the XOFF and the XON
+       test and stayed paused with nothing buffered.
+     - serious
+     - XOFF from shared usage requires usage above zero, so a pair with no
+       shared and no headroom bytes is always cleared.
+     - bench runs ``test=pools`` (drain to zero with the pool exhausted)
+       and ``test=axi_reset``
+   * - R4
+     - Stage L, not stage A, was the critical path: lookup, profile fetch,
+       shift and subtract, with the threshold logic east of both banks.
+     - serious
+     - Stage L ends at the registered limit, its logic sits west of bank 0,
+       and the compares move to stage A.
+     - placed timing at the slow corner, by stage, in the run records
+   * - R5
+     - A lock counted in ticks of a free-running divider could end almost
+       one tick early.
+     - moderate
+     - The count is loaded with *N* + 1, so a lock lasts between *N* x *T* +
+       1 and (*N* + 1) x *T* clocks.
+     - bench run ``test=pause_lock`` (assertion that no pair changes twice
+       within *N* x *T* clocks; a change just before a tick)
+   * - R6
+     - The totals' age differed between the limit and the reserve check.
+     - moderate
+     - The specification states the cycle of the totals used by each
+       compare, and the model follows it.
+     - bench run ``test=pools``, compared cycle for cycle
+   * - R7
+     - Stage W read the pause state one clock before stage P wrote it.
+     - moderate
+     - Stage W passes set, clear or hold, and stage P applies it to its own
+       state.
+     - bench run ``test=incast`` (back-to-back enqueue and release at the
+       limit)
+   * - R8
+     - A counter read survived a reset on either side and returned another
+       pair's word or hung the R channel.
+     - moderate
+     - The request is a level cleared by ``axi_rst_n``; the core reset is
+       stretched to two clocks toward the slave, and the read answers SLVERR.
+     - bench runs ``test=core_reset`` and ``test=axi_reset`` (read pending
+       under full load)
+   * - R9
+     - The stage A allowance was overstated and its compares sat across
+       bank 1.
+     - moderate
+     - Allowance about 785 ps; compares, sums and headroom select sit in the
+       channel.
+     - placed and routed timing at the slow corner, worst stage A paths in
+       the run records
+   * - P1
+     - An AXI ready that depends on the same cycle's valid makes a path
+       from an input (1,180 ps budget) to an output (1,180 ps budget), 2,360
+       ps on a 2,352 ps clock.
+     - serious
+     - Every AXI output comes from a register; ready rises the cycle after
+       valid is seen.
+     - ``early`` and sign-off timing in mode ``func``
+   * - P2
+     - When another pipeline has overdrawn the reserve, the plain reserve
+       compare refused an update that fits its own pipeline pool.
+     - moderate
+     - The pool check passes when *U* + *B* fits the pipeline pool, and
+       only a borrow is held against the reserve.
+     - bench run ``test=pools``
+   * - P3
+     - Computing the free pool from the totals register in stage L put a
+       30-bit subtract ahead of the shift on the stage L path.
+     - moderate
+     - The register beside each pipeline holds the free pool itself, loaded
+       with the shared size at a core reset.
+     - placed timing of stage L in the run records; bench run
+       ``test=core_reset``
+   * - P4
+     - A refresh counter per port would cost 64 x 16 flip-flops.
+     - minor
+     - One block-wide refresh timer marks every paused port due; issue is
+       round robin.
+     - bench run ``test=pause_lock``
