@@ -52,11 +52,13 @@ generate
             .gated_clk(flag_clk)
         );
 
+        wire [7:0] flag_set = 8'd1 << write_pair[2:0];
+
         always @(posedge flag_clk)
             if (!rst_n)
                 flags <= 8'd0;
             else
-                flags[write_pair[2:0]] <= 1'b1;
+                flags <= flags | flag_set;
 
         assign written[port*8 +: 8] = flags;
 
@@ -72,11 +74,20 @@ generate
             .gated_clk(index_clk)
         );
 
+        wire [8*INDEX_BITS-1:0] index_next;
+        genvar entry;
+
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            assign index_next[entry*INDEX_BITS +: INDEX_BITS] = (cfg_addr[4:2] == entry)
+                ? cfg_wdata[INDEX_BITS-1:0]
+                : index_group[entry*INDEX_BITS +: INDEX_BITS];
+        end
+
         always @(posedge index_clk)
             if (!axi_rst_n)
                 index_group <= {8*INDEX_BITS{1'b0}};
             else
-                index_group[cfg_addr[4:2]*INDEX_BITS +: INDEX_BITS] <= cfg_wdata[INDEX_BITS-1:0];
+                index_group <= index_next;
 
         assign indexes[port*8*INDEX_BITS +: 8*INDEX_BITS] = index_group;
     end
