@@ -110,7 +110,9 @@ DECERR   3          an address outside the map; a write there changes nothing
 =======  =========  ===========================================================
 
 Writes to read-only registers change nothing and answer OKAY. SLVERR and
-DECERR reads return zero. Address bits 1:0 are ignored. A new write is
+DECERR reads return zero. While ``s_axi_bvalid`` or ``s_axi_rvalid`` is low,
+the response and data of that channel hold their last values; after
+``axi_rst_n`` they are zero. Address bits 1:0 are ignored. A new write is
 accepted one cycle after the B handshake at the earliest, and a new read one
 cycle after the R handshake. A read of a register in the cycle in which it is
 written returns the old or the new value. If ``axi_rst_n`` is low at the write

@@ -124,7 +124,7 @@ package hrm_model_pkg;
     bit [1:0] pulse_pipe;
 
     // core reset as the slave sees it
-    bit [2:0] reset_history;
+    bit [1:0] reset_history;
 
     // outputs in the current cycle
     bit adm_valid [PIPES];
@@ -153,7 +153,7 @@ package hrm_model_pkg;
       changes = 0;
       last_tick = 0;
       last_pulse = 0;
-      reset_history = 3'b111;
+      reset_history = 2'b11;
       lock_config_cycle = 0;
       for (int i = 0; i < PAIRS; i++) begin
         last_change[i] = 0;
@@ -288,7 +288,7 @@ package hrm_model_pkg;
           end
         end
         REG_STATUS:
-          value = {30'd0, 1'b0, reset_history[0] | reset_history[1]};
+          value = {31'd0, |reset_history};
         REG_ERRORS:
           value = errors;
         REG_CORE: begin
@@ -313,8 +313,6 @@ package hrm_model_pkg;
     function bit [31:0] read_value_alternative(bit [15:0] addr);
       if (addr >= 16'h3110 && addr < 16'h3120)
         return old_borrow[addr[3:2]][0];
-      if (addr == 16'h0004)
-        return {31'd0, |reset_history};
       return read_value(addr);
     endfunction
 
@@ -653,7 +651,7 @@ package hrm_model_pkg;
         pause_pipe[p][0] = chosen[p];
       end
 
-      reset_history = {reset_history[1:0], !rst_n};
+      reset_history = {reset_history[0], !rst_n};
       if (!rst_n)
         core_reset();
       cycle++;

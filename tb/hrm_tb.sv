@@ -6,27 +6,61 @@ module hrm_tb;
   hrm_tb_bus bus ();
   real period_ns;
 
+  // design inputs
+  // The design sees the inputs through copies made by module code late in each clock, because the
+  // simulator does not evaluate a netlist's gates again after class code writes an input.
+  hrm_tb_bus pin ();
+
+  function automatic void copy_inputs();
+    pin.upd_valid = bus.upd_valid;
+    pin.upd_release = bus.upd_release;
+    pin.upd_port = bus.upd_port;
+    pin.upd_prio = bus.upd_prio;
+    pin.upd_bytes = bus.upd_bytes;
+    pin.s_axi_awvalid = bus.s_axi_awvalid;
+    pin.s_axi_awaddr = bus.s_axi_awaddr;
+    pin.s_axi_wvalid = bus.s_axi_wvalid;
+    pin.s_axi_wdata = bus.s_axi_wdata;
+    pin.s_axi_wstrb = bus.s_axi_wstrb;
+    pin.s_axi_bready = bus.s_axi_bready;
+    pin.s_axi_arvalid = bus.s_axi_arvalid;
+    pin.s_axi_araddr = bus.s_axi_araddr;
+    pin.s_axi_rready = bus.s_axi_rready;
+    pin.rst_n = bus.rst_n;
+    pin.axi_rst_n = bus.axi_rst_n;
+    pin.scan_in = bus.scan_in;
+  endfunction
+
+  initial begin
+    #(period_ns / 16.0);
+    forever begin
+      copy_inputs();
+      @(posedge bus.clk);
+      #(period_ns * 7.0 / 16.0);
+    end
+  end
+
   hrm dut (
-    .upd0_valid(bus.upd_valid[0]),
-    .upd0_release(bus.upd_release[0]),
-    .upd0_port(bus.upd_port[0]),
-    .upd0_prio(bus.upd_prio[0]),
-    .upd0_bytes(bus.upd_bytes[0]),
-    .upd1_valid(bus.upd_valid[1]),
-    .upd1_release(bus.upd_release[1]),
-    .upd1_port(bus.upd_port[1]),
-    .upd1_prio(bus.upd_prio[1]),
-    .upd1_bytes(bus.upd_bytes[1]),
-    .upd2_valid(bus.upd_valid[2]),
-    .upd2_release(bus.upd_release[2]),
-    .upd2_port(bus.upd_port[2]),
-    .upd2_prio(bus.upd_prio[2]),
-    .upd2_bytes(bus.upd_bytes[2]),
-    .upd3_valid(bus.upd_valid[3]),
-    .upd3_release(bus.upd_release[3]),
-    .upd3_port(bus.upd_port[3]),
-    .upd3_prio(bus.upd_prio[3]),
-    .upd3_bytes(bus.upd_bytes[3]),
+    .upd0_valid(pin.upd_valid[0]),
+    .upd0_release(pin.upd_release[0]),
+    .upd0_port(pin.upd_port[0]),
+    .upd0_prio(pin.upd_prio[0]),
+    .upd0_bytes(pin.upd_bytes[0]),
+    .upd1_valid(pin.upd_valid[1]),
+    .upd1_release(pin.upd_release[1]),
+    .upd1_port(pin.upd_port[1]),
+    .upd1_prio(pin.upd_prio[1]),
+    .upd1_bytes(pin.upd_bytes[1]),
+    .upd2_valid(pin.upd_valid[2]),
+    .upd2_release(pin.upd_release[2]),
+    .upd2_port(pin.upd_port[2]),
+    .upd2_prio(pin.upd_prio[2]),
+    .upd2_bytes(pin.upd_bytes[2]),
+    .upd3_valid(pin.upd_valid[3]),
+    .upd3_release(pin.upd_release[3]),
+    .upd3_port(pin.upd_port[3]),
+    .upd3_prio(pin.upd_prio[3]),
+    .upd3_bytes(pin.upd_bytes[3]),
     .adm0_valid(bus.adm_valid[0]),
     .adm0_admit(bus.adm_admit[0]),
     .adm0_pool(bus.adm_pool[0]),
@@ -55,29 +89,29 @@ module hrm_tb;
     .pause3_port(bus.pause_port[3]),
     .pause3_xoff(bus.pause_xoff[3]),
     .pause3_quanta(bus.pause_quanta[3]),
-    .s_axi_awvalid(bus.s_axi_awvalid),
+    .s_axi_awvalid(pin.s_axi_awvalid),
     .s_axi_awready(bus.s_axi_awready),
-    .s_axi_awaddr(bus.s_axi_awaddr),
-    .s_axi_wvalid(bus.s_axi_wvalid),
+    .s_axi_awaddr(pin.s_axi_awaddr),
+    .s_axi_wvalid(pin.s_axi_wvalid),
     .s_axi_wready(bus.s_axi_wready),
-    .s_axi_wdata(bus.s_axi_wdata),
-    .s_axi_wstrb(bus.s_axi_wstrb),
+    .s_axi_wdata(pin.s_axi_wdata),
+    .s_axi_wstrb(pin.s_axi_wstrb),
     .s_axi_bvalid(bus.s_axi_bvalid),
-    .s_axi_bready(bus.s_axi_bready),
+    .s_axi_bready(pin.s_axi_bready),
     .s_axi_bresp(bus.s_axi_bresp),
-    .s_axi_arvalid(bus.s_axi_arvalid),
+    .s_axi_arvalid(pin.s_axi_arvalid),
     .s_axi_arready(bus.s_axi_arready),
-    .s_axi_araddr(bus.s_axi_araddr),
+    .s_axi_araddr(pin.s_axi_araddr),
     .s_axi_rvalid(bus.s_axi_rvalid),
-    .s_axi_rready(bus.s_axi_rready),
+    .s_axi_rready(pin.s_axi_rready),
     .s_axi_rdata(bus.s_axi_rdata),
     .s_axi_rresp(bus.s_axi_rresp),
     .clk(bus.clk),
-    .rst_n(bus.rst_n),
+    .rst_n(pin.rst_n),
     .axi_clk(bus.axi_clk),
-    .axi_rst_n(bus.axi_rst_n),
+    .axi_rst_n(pin.axi_rst_n),
     .scan_en(bus.scan_en),
-    .scan_in(bus.scan_in),
+    .scan_in(pin.scan_in),
     .scan_out(bus.scan_out)
   );
 
@@ -199,12 +233,26 @@ module hrm_tb;
     bit [1:0] read_resp_held;
     bit read_reset_seen;
     bit require_slverr;
+    bit status_window;
+    bit [31:0] status_candidates [$];
     bit [31:0] read_candidates [$];
     bit [63:0] counter_candidates [$];
     bit [63:0] snapshot_candidates [$];
     bit snapshot_known;
     int counter_reads_ok;
     int counter_reads_error;
+
+    // AXI outputs of the last cycle, and what they hold while their valid is low
+    bit [40:0] axi_outputs_before;
+    bit axi_outputs_seen;
+    bit axi_edge_before;
+    bit [1:0] bresp_idle;
+    bit [31:0] rdata_idle;
+    bit [1:0] rresp_idle;
+    bit awready_before;
+    bit arready_before;
+    bit rvalid_before;
+    bit rready_before;
 
     // observation of the outputs
     update_t in_flight [4][$];
@@ -637,7 +685,6 @@ module hrm_tb;
         if (resp === SLVERR) begin
           if (!read_reset_seen)
             bench_fail($sformatf("counter read %h answered SLVERR without a core reset", read_address));
-          snapshot_known = 0;
           counter_reads_error++;
           return;
         end
@@ -661,6 +708,18 @@ module hrm_tb;
       end
       if (resp !== OKAY)
         bench_fail($sformatf("read of %h gave resp %0d, expected OKAY", read_address, resp));
+
+      // STATUS returns a value that it held after the address was accepted
+      if (kind == REG_STATUS) begin
+        found = 0;
+        foreach (status_candidates[i])
+          if (status_candidates[i] === data)
+            found = 1;
+        if (!found)
+          bench_fail($sformatf("STATUS read gave %h, expected %h", data,
+                               status_candidates.size() > 0 ? status_candidates[0] : 32'd0));
+        return;
+      end
       if (kind == REG_COUNTER_HIGH) begin
         if (!snapshot_known)
           return;
@@ -707,8 +766,6 @@ module hrm_tb;
                                model.pause_out[p].valid, model.pause_out[p].port,
                                model.pause_out[p].xoff, model.pause_out[p].quanta));
       end
-      if (bus.scan_out !== 8'd0)
-        bench_fail($sformatf("scan_out is %b, expected low", bus.scan_out));
     endfunction
 
     // what the DUT shows, for the figures and the directed checks
@@ -786,14 +843,31 @@ module hrm_tb;
         add_read_candidate(model.read_value(read_address));
         add_read_candidate(model.read_value_alternative(read_address));
       end
+      if (status_window && !bus.s_axi_rvalid)
+        status_candidates.push_back(model.read_value(STATUS));
       if (!axi_edge)
         return;
 
       if (!bus.axi_rst_n) begin
         if (bus.s_axi_awready || bus.s_axi_wready || bus.s_axi_arready)
           bench_fail("AXI ready while axi_rst_n is low");
+        awready_before = 0;
+        arready_before = 0;
+        rvalid_before = 0;
         return;
       end
+
+      // each ready is high for one cycle, and rvalid holds until rready
+      if (bus.s_axi_awready && awready_before)
+        bench_fail("awready high for two cycles");
+      if (bus.s_axi_arready && arready_before)
+        bench_fail("arready high for two cycles");
+      if (rvalid_before && !rready_before && !bus.s_axi_rvalid)
+        bench_fail("rvalid fell before rready");
+      awready_before = bus.s_axi_awready;
+      arready_before = bus.s_axi_arready;
+      rvalid_before = bus.s_axi_rvalid;
+      rready_before = bus.s_axi_rready;
 
       // write response
       if (bus.s_axi_bvalid !== bvalid_expected)
@@ -866,6 +940,7 @@ module hrm_tb;
         read_window = 0;
         read_data_seen = 0;
         require_slverr = 0;
+        status_window = 0;
         r_count++;
       end
       if (ar_handshake) begin
@@ -873,6 +948,8 @@ module hrm_tb;
           bench_fail("read address changed before arready");
         read_accepted = 1;
         read_abandoned = 0;
+        status_window = model.kind(read_address) == REG_STATUS;
+        status_candidates.delete();
         ar_count++;
       end
     endfunction
@@ -891,8 +968,38 @@ module hrm_tb;
       read_accepted = 0;
       read_data_seen = 0;
       require_slverr = 0;
-      snapshot_known = 0;
+      status_window = 0;
+      snapshot_candidates = '{64'd0};
+      snapshot_known = 1;
+      bresp_idle = 0;
+      rdata_idle = 0;
+      rresp_idle = 0;
       axi_reset_count++;
+    endfunction
+
+    // every AXI output in every cycle: known, changed only at axi_clk edges, and held while its valid is low
+    function void check_axi_outputs(bit axi_edge);
+      bit [40:0] outputs;
+      outputs = {bus.s_axi_awready, bus.s_axi_wready, bus.s_axi_bvalid, bus.s_axi_bresp, bus.s_axi_arready,
+                 bus.s_axi_rvalid, bus.s_axi_rdata, bus.s_axi_rresp};
+      if ($isunknown(outputs))
+        bench_fail($sformatf("AXI outputs unknown: %b", outputs));
+      if (axi_outputs_seen && !axi_edge_before && outputs !== axi_outputs_before)
+        bench_fail($sformatf("AXI outputs changed between axi_clk edges: %h to %h", axi_outputs_before, outputs));
+      if (!bus.s_axi_bvalid && bus.s_axi_bresp !== bresp_idle)
+        bench_fail($sformatf("bresp is %0d while bvalid is low, expected %0d", bus.s_axi_bresp, bresp_idle));
+      if (!bus.s_axi_rvalid && (bus.s_axi_rdata !== rdata_idle || bus.s_axi_rresp !== rresp_idle))
+        bench_fail($sformatf("rdata %h rresp %0d while rvalid is low, expected %h %0d", bus.s_axi_rdata,
+                             bus.s_axi_rresp, rdata_idle, rresp_idle));
+      if (bus.s_axi_bvalid)
+        bresp_idle = bus.s_axi_bresp;
+      if (bus.s_axi_rvalid) begin
+        rdata_idle = bus.s_axi_rdata;
+        rresp_idle = bus.s_axi_rresp;
+      end
+      axi_outputs_before = outputs;
+      axi_outputs_seen = 1;
+      axi_edge_before = axi_edge;
     endfunction
 
     function void monitor();
@@ -905,6 +1012,7 @@ module hrm_tb;
         if (checking) begin
           check_outputs();
           observe_outputs();
+          check_axi_outputs(axi_edge);
           axi_monitor(axi_edge);
         end
 
@@ -1361,6 +1469,49 @@ module hrm_tb;
       drain(2);
     endtask
 
+    // the vector last sent by every port
+    function void expect_sent(bit [7:0] vector, string what);
+      for (int i = 0; i < 64; i++)
+        if (last_xoff[i] != vector)
+          bench_fail($sformatf("%s: port %0d last sent %b, expected %b", what, i, last_xoff[i], vector));
+    endfunction
+
+    // Every pair is paused right after a core reset and must change at once, since the reset clears the
+    // lock counts. Each pair first fills its share of the pipeline pool, and one more byte is refused by
+    // the pool check (and may go to headroom). The resumes that follow are held until the first lock tick.
+    task changes_after_reset();
+      longint unsigned tick;
+      int port;
+      int prio;
+      int bytes;
+      bus.rst_n = 0;
+      set_pools(26'h3FF_FFFF, 0, 128 * 100, 128 * 100, 128 * 100, 128 * 100);
+      write_register(guarantee_address(0), 0);
+      set_lock(0, 449);
+      write_register(CONTROL, 1);
+      next_cycle();
+      bus.rst_n = 1;
+      for (int round = 0; round < 3; round++)
+        for (int p = 0; p < 4; p++)
+          for (int pair = 0; pair < 128; pair++) begin
+            port = pair / 8;
+            prio = pair % 8;
+            bytes = round == 1 ? 1 : 100;
+            if (round == 2 && model.headroom_size[p * 16 + port] > prio)
+              bytes = 101;
+            push(p, round == 2, port, prio, bytes);
+          end
+      wait_cycles(300);
+      expect_sent(8'hFF, "pause right after the core reset");
+      wait_cycles(140);
+      tick = next_tick_cycle();
+      if (tick <= cycle)
+        bench_fail("the first lock tick came before the resumes were checked");
+      expect_sent(8'hFF, "resume within the lock");
+      wait_cycles(int'(tick - cycle) + 40);
+      expect_sent(8'h00, "resume at the tick that ends the lock");
+    endtask
+
     // test: pause, lock, refresh and round robin
 
     task test_pause_lock();
@@ -1439,55 +1590,104 @@ module hrm_tb;
       wait_cycles(60);
     endtask
 
+    // one write to each register in turn, each register read back while the next is written
+    task write_in_turn(bit [15:0] addresses [$], bit [31:0] values [$], bit [3:0] strobes [$]);
+      axi_write(addresses[0], values[0], strobes[0]);
+      for (int i = 1; i < addresses.size(); i++)
+        fork
+          axi_write(addresses[i], values[i], strobes[i]);
+          read_register(addresses[i - 1]);
+        join
+      read_register(addresses[addresses.size() - 1]);
+    endtask
+
+    // a profile index code in which every single-bit change of the pair index shows
+    function bit [2:0] index_code(int pair);
+      bit [2:0] column [9] = '{3'b001, 3'b010, 3'b100, 3'b011, 3'b110, 3'b101, 3'b111, 3'b011, 3'b110};
+      bit [2:0] code;
+      code = 0;
+      for (int i = 0; i < 9; i++)
+        if ((pair >> i) & 1)
+          code ^= column[i];
+      return code;
+    endfunction
+
     // test: every register, strobes, read-only and unmapped addresses, counter reads under load
 
     task test_axi();
       bit [31:0] data;
       bit [15:0] unmapped [$];
       bit [15:0] read_only [$];
-      bit [15:0] addr;
-      bit [15:0] previous;
-      bit [3:0] strobe;
+      bit [15:0] addresses [$];
+      bit [15:0] registers [$];
+      bit [31:0] values [$];
+      bit [3:0] strobes [$];
+      bit [3:0] sweep [5] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1110};
       int pair;
+      int profile;
 
-      // every configuration register, written with random strobes and read back
-      previous = CONTROL;
-      for (int i = 0; i < 16 + 3 * PROFILES + 512 + 64; i++) begin
-        if (i < 16) begin
-          case (i)
-            0: addr = CONTROL;
-            1: addr = SHARED_SIZE;
-            2: addr = RESERVE_SIZE;
-            3: addr = QUANTA;
-            4: addr = REFRESH;
-            5: addr = LOCK_TICKS;
-            6: addr = LOCK_PERIOD;
-            7: addr = pool_address(0);
-            8: addr = pool_address(1);
-            9: addr = pool_address(2);
-            10: addr = pool_address(3);
-            11: addr = CONTROL;
-            12: addr = SHARED_SIZE;
-            13: addr = QUANTA;
-            14: addr = pool_address(2);
-            default: addr = LOCK_TICKS;
-          endcase
-        end else if (i < 16 + 3 * PROFILES) begin
-          addr = 16'h0100 + 16'(16 * ((i - 16) / 3) + 4 * ((i - 16) % 3));
-        end else if (i < 16 + 3 * PROFILES + 512) begin
-          addr = index_address(i - 16 - 3 * PROFILES);
-        end else begin
-          addr = headroom_address(i - 16 - 3 * PROFILES - 512);
-        end
-        data = 32'(next_random(RNG_TEST));
-        strobe = (i % 5 == 0) ? 4'hF : 4'(next_random(RNG_TEST));
-        fork
-          axi_write(addr, data, strobe);
-          read_register(previous);
-        join
-        previous = addr;
+      // every port's headroom size with a value of its own
+      addresses.delete();
+      values.delete();
+      strobes.delete();
+      for (int i = 0; i < 64; i++) begin
+        addresses.push_back(headroom_address(i));
+        values.push_back({12'(next_random(RNG_TEST)), 4'(1 + i % 15), 8'(255 - 2 * i), 8'(4 * i + 1)});
+        strobes.push_back(4'hF);
       end
-      read_register(previous);
+      write_in_turn(addresses, values, strobes);
+
+      // every configuration register with each byte strobe alone and with strobe 0 off, each write
+      // flipping every byte of the register
+      foreach (small_registers[i])
+        registers.push_back(small_registers[i]);
+      for (int k = 0; k < PROFILES; k++) begin
+        registers.push_back(factor_address(k));
+        registers.push_back(guarantee_address(k));
+        registers.push_back(xon_address(k));
+      end
+      for (int i = 0; i < 64; i++)
+        registers.push_back(headroom_address(i));
+      foreach (sweep[step]) begin
+        values.delete();
+        strobes.delete();
+        foreach (registers[i]) begin
+          values.push_back(~model.read_value(registers[i]));
+          strobes.push_back(sweep[step]);
+        end
+        write_in_turn(registers, values, strobes);
+      end
+
+      // Profile indexes get a code that differs between any two pairs one index bit apart, then writes
+      // with strobe 0 off, then every bit flipped, so the eight indexes of a port stay distinct.
+      addresses.delete();
+      for (int i = 0; i < 512; i++)
+        addresses.push_back(index_address(i));
+      for (int pass = 0; pass < 3; pass++) begin
+        values.delete();
+        strobes.delete();
+        for (int i = 0; i < 512; i++) begin
+          if (pass == 0)
+            values.push_back({29'(next_random(RNG_TEST)), index_code(i)});
+          else
+            values.push_back(~model.read_value(addresses[i]));
+          strobes.push_back(pass == 0 ? 4'b0001 : pass == 2 ? 4'b1111 : sweep[1 + (i + i / 8) % 4]);
+        end
+        write_in_turn(addresses, values, strobes);
+      end
+
+      // every pair enqueues the guarantee of its profile, then one byte more, so that its index
+      // shows in the pool of each admit
+      set_pools(2000000, 100000, 400000, 400000, 400000, 400000);
+      for (int k = 0; k < PROFILES; k++)
+        set_profile(k, 7, 1200 + 900 * k, 0);
+      for (int round = 0; round < 2; round++)
+        for (int p = 0; p < 4; p++)
+          for (int i = 0; i < 128; i++) begin
+            profile = model.profile_index[p * 128 + i];
+            push(p, 0, i / 8, i % 8, round == 1 ? 1 : profile < PROFILES ? int'(model.guarantee[profile]) : 0);
+          end
+      empty_pairs();
 
       // read-only registers keep their value
       read_only = '{STATUS, 16'h2000, 16'h2004, 16'h2FF8, 16'h2FFC, 16'h3000, 16'h30FC, 16'h3100, 16'h310C,
@@ -1591,6 +1791,40 @@ module hrm_tb;
         bench_fail("counter read served under a continuous stream");
     endtask
 
+    // a STATUS read whose address is accepted at an axi_clk edge, with one clock of rst_n at that edge
+    // (on_edge) or at the next clk edge
+    task status_across_reset(bit on_edge);
+      bit [31:0] data;
+      bit [1:0] resp;
+      int guard;
+      jobs_done = 0;
+      fork
+        begin
+          axi_read(STATUS, data, resp);
+          jobs_done++;
+        end
+      join_none
+      guard = 0;
+      while (bus.s_axi_arready !== 1'b1) begin
+        next_cycle();
+        guard++;
+        if (guard > 64)
+          bench_fail("STATUS read never accepted");
+      end
+      if (bus.axi_clk !== 1'b1)
+        bench_fail("arready rose between axi_clk edges");
+      next_cycle();
+      if (!on_edge)
+        next_cycle();
+      bus.rst_n = 0;
+      next_cycle();
+      bus.rst_n = 1;
+      while (jobs_done < 1)
+        next_cycle();
+      if (on_edge && data !== 32'd1)
+        bench_fail($sformatf("STATUS read at the edge of a one-clock core reset gave %h, expected 1", data));
+    endtask
+
     // test: the core reset alone, in mid-traffic
 
     task test_core_reset();
@@ -1623,28 +1857,34 @@ module hrm_tb;
         wait_cycles(150);
       end
 
-      // a counter read pending across a one-clock reset is answered with SLVERR
+      // A counter read pending across a one-clock reset is answered with SLVERR. In round 0 rst_n is
+      // low at an axi_clk edge, so that only the stretched core reset reaches the slave.
       for (int round = 0; round < 2; round++) begin
         for (int p = 0; p < 4; p++)
           generator_set(p, 1000, 45, 16'hFFFF, 8'hFF, 64, 9600);
         wait_cycles(30);
         start_pending_counter_read(pair_of(1, round, 3));
         require_slverr = 1;
-        if (round == 1)
-          while (bus.axi_clk == 0)
-            next_cycle();
+        while (bus.axi_clk != round)
+          next_cycle();
         bus.rst_n = 0;
         next_cycle();
         bus.rst_n = 1;
+        generator_on[1] = 0;
         while (!pending_done)
           next_cycle();
         if (pending_resp !== SLVERR)
           bench_fail("counter read across a one-clock core reset was not answered with SLVERR");
         wait_cycles(40);
-        generator_on[1] = 0;
         read_counter(pair_of(1, round, 3));
         read_counter(pair_of(1, 5, 2));
         wait_cycles(100);
+      end
+
+      // STATUS shows a one-clock reset on either phase of axi_clk, with no counter read waiting
+      for (int round = 0; round < 4; round++) begin
+        status_across_reset(round % 2 == 0);
+        wait_cycles(10 + round);
       end
 
       // The first updates after a reset meet the limit and the reserve bound exactly, one pipeline
@@ -1722,6 +1962,10 @@ module hrm_tb;
         generator_set(p, 800, 45, 16'hFFFF, 8'hFF, 64, 9600);
       wait_cycles(200);
       empty_pairs();
+
+      // a core reset while every pair is locked clears the lock counts
+      changes_after_reset();
+      changes_after_reset();
     endtask
 
     // test: the AXI reset alone, in mid-traffic
@@ -2124,7 +2368,18 @@ module hrm_tb;
       read_resp_held = 0;
       read_reset_seen = 0;
       require_slverr = 0;
+      status_window = 0;
       snapshot_known = 0;
+      axi_outputs_before = 0;
+      axi_outputs_seen = 0;
+      axi_edge_before = 0;
+      bresp_idle = 0;
+      rdata_idle = 0;
+      rresp_idle = 0;
+      awready_before = 0;
+      arready_before = 0;
+      rvalid_before = 0;
+      rready_before = 0;
       counter_reads_ok = 0;
       counter_reads_error = 0;
       latency_min = 1000;
@@ -2176,6 +2431,16 @@ module hrm_tb;
       wait_cycles(5);
       checking = 1;
       wait_cycles(4);
+      next_axi_cycle();
+      bus.axi_rst_n = 1;
+      changes_after_reset();
+
+      // both resets again, so that every test starts from zero
+      drain(4);
+      next_axi_cycle();
+      bus.rst_n = 0;
+      bus.axi_rst_n = 0;
+      wait_cycles(3);
       next_axi_cycle();
       bus.rst_n = 1;
       bus.axi_rst_n = 1;

@@ -1,15 +1,17 @@
 #!/bin/sh
-# usage: tb/run_bench.sh [--sram FILE] [--cases FILE] [RUN ...]
+# usage: tb/run_bench.sh [--sram FILE] [--cases FILE] [--rtl-sed FILE] [RUN ...]
 set -eu
 
 cd "$(dirname "$0")/.."
 build=build/bench
 sram=model/fakeregfile_64x64.v
 cases=
+rtl_sed=
 while [ $# -gt 0 ]; do
     case $1 in
         --sram) sram=$2; shift 2 ;;
         --cases) cases=$2; shift 2 ;;
+        --rtl-sed) rtl_sed=$2; shift 2 ;;
         *) break ;;
     esac
 done
@@ -21,7 +23,7 @@ for tool in verilator timeout; do
     fi
 done
 for file in "$sram" model/hrm_model.sv tb/hrm_tb_bus.sv tb/hrm_tb.sv tb/hrm_model_check.sv \
-    tb/cells/ICGx1_ASAP7_75t_R.v ${cases:+"$cases"}; do
+    tb/cells/ICGx1_ASAP7_75t_R.v ${cases:+"$cases"} ${rtl_sed:+"$rtl_sed"}; do
     if [ ! -f "$file" ]; then
         echo "run_bench: $file not found" >&2
         exit 1
@@ -45,12 +47,27 @@ if [ -n "$cases" ]; then
     exit 1
 fi
 
-# testbench on the RTL
+# testbench on the RTL, or on a copy of it changed by a sed script
 if [ $# -eq 0 ]; then
     set -- "+test=workload" "+test=incast" "+test=pools" "+test=pause_lock" "+test=axi" "+test=core_reset" \
         "+test=axi_reset" "+test=full_range" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
 fi
-verilator --binary --timing -Wno-fatal -j 2 --top-module hrm_tb -Mdir $build/obj rtl/*.v "$sram" \
+rtl=rtl
+obj=$build/obj
+if [ -n "$rtl_sed" ]; then
+    rtl=$build/rtl_sed
+    obj=$build/obj_sed
+    rm -rf $rtl
+    mkdir -p $rtl
+    for file in rtl/*.v; do
+        sed -f "$rtl_sed" "$file" > $rtl/$(basename "$file")
+    done
+    if diff -rq rtl $rtl > /dev/null; then
+        echo "run_bench: $rtl_sed changes nothing in rtl/" >&2
+        exit 1
+    fi
+fi
+verilator --binary --timing -Wno-fatal -j 2 --top-module hrm_tb -Mdir $obj $rtl/*.v "$sram" \
     tb/cells/ICGx1_ASAP7_75t_R.v model/hrm_model.sv tb/hrm_tb_bus.sv tb/hrm_tb.sv -o hrm_tb > $build/build.log 2>&1 || {
     echo "run_bench: build failed, see $build/build.log" >&2
     exit 1
@@ -60,7 +77,7 @@ for run in "$@"; do
     log=$build/$(echo "$run" | tr -d '+' | tr ' =' '_-').log
     start=$(date +%s.%N)
     # the plusargs of a run are split on spaces on purpose
-    if timeout 60 $build/obj/hrm_tb $run +period_ns=1.176 > "$log" 2>&1; then
+    if timeout 60 $obj/hrm_tb $run +period_ns=1.176 > "$log" 2>&1; then
         status=0
     else
         status=$?

@@ -1,0 +1,1 @@
+s/core_reset_delayed <= 1'b1;/core_reset_delayed <= 1'b0;/
