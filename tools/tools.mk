@@ -7,5 +7,26 @@ SYNTH_EFFORT ?= high
 PNR_EXE ?= laypnr
 PNR_CMD = $(PNR_EXE) -exit
 
+# the router's own options: skew bounded, since its tree builder otherwise spends skew on timing
+CTS_ARGS ?= -max_skew 40
+GLOBAL_ROUTE_ARGS ?= -verbose
+DETAILED_ROUTE_ARGS ?=
+
+# GDS merge and picture
+KLAYOUT_CMD = klayout -zz -r
+
 # equivalence of the placed netlist with the RTL
 EQUIV_CMD = python3 tools/equivalence.py
+
+# scan shift on the routed netlist: the simulator's Verilator interface, so that Verilator itself can stand in
+SCAN_SIM_CMD ?= poppy verilate
+
+# four-state simulation of the RTL after each reset
+FOURSTATE_CMD = sh tools/fourstate.sh
+
+# every tool of the flow is installed
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) eqcheck poppy klayout verilator signoff; do \
+		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed" >&2; exit 1; }; done
+	@echo "tool-check: every tool is installed"
