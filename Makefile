@@ -33,8 +33,8 @@ REDO := sh flow/redo.sh
 FLOW_TCL := flow/common.tcl
 ODB = $(RESULTS_DIR)/$(1).odb
 
-.PHONY: platform synth setup floorplan pdn scan place equivalence early check-floorplan check-withdrawn check-flow ci-flow \
-	test-checks clean-flow
+.PHONY: function ci fourstate test-fourstate signoff platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
+	check-withdrawn check-routed check-flow scan-sim ci-flow test-checks clean-flow
 
 platform:
 	@$(REDO) platform "flow/platform.sh" "$(PLATFORM_DIR)/lef/$(MACROS).lef" sh flow/platform.sh $(PLATFORM_DIR)
@@ -60,6 +60,44 @@ place: scan
 	@$(REDO) place "$(call ODB,4_scan) $(SDC_FILES) $(FLOW_TCL) flow/place.tcl flow/guides.tcl flow/stitch.tcl flow/report.tcl" \
 		"$(call ODB,5_place) $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/5_place.v" $(PNR_CMD) flow/place.tcl
 
+# clock trees, routing and the GDS
+# detailed routing may take more threads when nothing else heavy runs, and the hold margin holds at both corners
+ROUTE_CORES ?= 8
+HOLD_SLACK_MARGIN ?= 10
+GDS := $(RESULTS_DIR)/$(DESIGN_NAME).gds
+IMAGE := $(REPORTS_DIR)/$(DESIGN_NAME).png
+CLOCKED_TCL := $(FLOW_TCL) flow/report.tcl
+
+cts: place
+	@$(REDO) cts "$(call ODB,5_place) $(SDC_FILES) $(CLOCKED_TCL) flow/cts.tcl" "$(call ODB,6_cts)" \
+		env CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(PNR_CMD) flow/cts.tcl
+
+groute: cts
+	@$(REDO) groute "$(call ODB,6_cts) $(SDC_FILES) $(CLOCKED_TCL) flow/groute.tcl" "$(call ODB,7_groute)" \
+		env GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(PNR_CMD) flow/groute.tcl
+
+route: groute
+	@$(REDO) route "$(call ODB,7_groute) $(SDC_FILES) $(CLOCKED_TCL) flow/route.tcl" \
+		"$(call ODB,8_route) $(RESULTS_DIR)/8_route.def $(RESULTS_DIR)/8_route.v" \
+		env DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) $(PNR_CMD) flow/route.tcl
+
+# every macro without a layout of its own stays an empty cell in the GDS
+gds: route
+	@$(REDO) gds "$(RESULTS_DIR)/8_route.def $(STAMP_DIR)/platform.sha flow/gds.py" "$(GDS)" \
+		env GDS_DEF=$(RESULTS_DIR)/8_route.def GDS_OUT=$(GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
+		$(KLAYOUT_CMD) flow/gds.py
+
+image: gds
+	@$(REDO) image "$(GDS) flow/image.py" "$(IMAGE)" \
+		env IMAGE_GDS=$(GDS) IMAGE_OUT=$(IMAGE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
+
+# shift through every chain of the routed netlist
+SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
+SCAN_SIM = SCAN_SIM_CMD="$(SCAN_SIM_CMD)" python3 scripts/scan_sim.py --chains $(REPORTS_DIR)/scan_chains.rpt --top $(DESIGN_NAME) \
+	--platform $(PLATFORM_DIR) --flavours "$(VT_LIST)" --models "$(MACROS:%=model/%.v)"
+scan-sim: route
+	$(SCAN_SIM) --netlist $(RESULTS_DIR)/8_route.v --work $(SCAN_SIM_DIR)/routed
+
 equivalence: place
 	@$(REDO) equivalence "$(RESULTS_DIR)/5_place.v $(RTL_FILES) tools/equivalence.py" "" $(EQUIV_CMD) $(RESULTS_DIR)/5_place.v $(FLOW_DIR)/equivalence
 
@@ -68,6 +106,10 @@ early: place
 
 check-floorplan: place
 	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl
+
+# the same items on the routed database, where repair has put buffers and inverters into the chains
+check-routed: route
+	CHECK_DB=$(RESULTS_DIR)/8_route.odb $(PNR_CMD) scripts/check_floorplan.tcl
 
 # one database a session
 check-withdrawn: place
@@ -84,7 +126,7 @@ clean-flow:
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
-test-checks: place
+test-checks: route
 	@mkdir -p $(BAD_DIR)
 	@sed -f tests/cases/floorplan_bank0_unmirrored.sed $(RESULTS_DIR)/5_place.def > $(BAD_DIR)/bank0_unmirrored.def
 	@CHECK_DB=$(BAD_DIR)/bank0_unmirrored.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_floorplan.log 2>&1; \
@@ -97,4 +139,32 @@ test-checks: place
 		$(PNR_CMD) scripts/check_flow.tcl > $(BAD_DIR)/check_flow.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL constraints' $(BAD_DIR)/check_flow.log \
 		|| { echo "check_flow did not fail on a constraint that matches nothing"; exit 1; }
+	@sed -f tests/cases/scan_chain_broken.sed $(RESULTS_DIR)/8_route.v > $(BAD_DIR)/scan_chain_broken.v
+	@$(SCAN_SIM) --netlist $(BAD_DIR)/scan_chain_broken.v --work $(SCAN_SIM_DIR)/broken > $(BAD_DIR)/scan_sim.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL chain' $(BAD_DIR)/scan_sim.log \
+		|| { echo "scan_sim did not fail on a broken chain"; exit 1; }
 	@echo "test-checks: each check failed on its bad input"
+
+# sign-off of the sources alone: lock, design, bench on the RTL, coverage and mutants
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+# no control output unknown after either reset, and the check fails on a valid without reset
+fourstate:
+	$(FOURSTATE_CMD)
+
+test-fourstate:
+	@mkdir -p $(FLOW_DIR)
+	@$(FOURSTATE_CMD) --rtl-sed tests/cases/fourstate_valid_no_reset.sed > $(FLOW_DIR)/fourstate_bad.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FOURSTATE FAIL' $(FLOW_DIR)/fourstate_bad.log \
+		|| { echo "fourstate did not fail on a valid without reset"; exit 1; }
+	@echo "test-fourstate: the check failed on its bad input"
+
+# continuous integration, the README's test command
+ci: function ci-flow test-checks equivalence early fourstate test-fourstate
+	@echo "ci: passed"
+
+# the whole sign-off from a clean checkout, with the project's own checks
+SIGNOFF_CORES ?= 8
+signoff: image scan-sim fourstate check-routed check-withdrawn
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)

@@ -16,7 +16,9 @@ add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid rails -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch 0.114
+# four cuts a row keep the stacks' pads on M5 and M7 narrower than the deck allows (480 and 640 nm) and off the widths
+# that it bars, whole multiples of 48 and 64 nm, which five cuts hit on M5
+add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 pdngen
 pdngen -reset
 

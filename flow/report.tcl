@@ -45,6 +45,7 @@ proc report_stage_timing {stage} {
             -fields {slew capacitance fanout} -digits 1 >> $paths
     }
     lappend lines [format "%-12s %10.1f %12.1f" all [worst_slack -max] [total_negative_slack -max]]
+    lappend lines [format "%-12s %10.1f %12.1f" hold [worst_slack -min] [total_negative_slack -min]]
     set table [open $reports/$stage.timing.rpt w]
     puts $table [join $lines \n]
     close $table

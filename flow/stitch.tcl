@@ -38,10 +38,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# chains shared out by the size of each clock domain, at least one each
-set total [expr {[llength [dict get $flops clk]] + [llength [dict get $flops axi_clk]]}]
-set axi_chains [expr {max(1, round($chain_count * [llength [dict get $flops axi_clk]] / double($total)))}]
-set chains [dict create clk [expr {$chain_count - $axi_chains}] axi_clk $axi_chains]
+# chains shared out between the clock domains so that the longest chain, which sets the shift time, is shortest
+set best ""
+for {set axi_chains 1} {$axi_chains < $chain_count} {incr axi_chains} {
+    set longest [expr {max(([llength [dict get $flops clk]] + $chain_count - $axi_chains - 1) / ($chain_count - $axi_chains),
+        ([llength [dict get $flops axi_clk]] + $axi_chains - 1) / $axi_chains)}]
+    if {$best eq "" || $longest < $best} {
+        set best $longest
+        set chains [dict create clk [expr {$chain_count - $axi_chains}] axi_clk $axi_chains]
+    }
+}
 
 # each domain is cut into vertical bands of equal count, and each band is walked in rows from south to north,
 # every other row from east to west

@@ -244,14 +244,14 @@ foreach inst [$block getInsts] {
     }
 }
 verdict scan_flops [expr {![llength $plain] && [dict size $flops]}] "[dict size $flops] scan flip-flops, [llength $plain] plain"
-# loads of a net seen through buffers: {pin ITERM} or {port NAME}
+# loads of a net seen through buffers and the inverters that repair adds in pairs: {pin ITERM} or {port NAME}
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set output [$inst findITerm Y]
-        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend found {*}[loads [$output getNet]]
         } else {
             lappend found [list pin $iterm]
@@ -269,6 +269,7 @@ for {set index 0} {$index < 8} {incr index} {
     set length 0
     set clocks {}
     set end "nothing"
+    set ports {}
     while {$net ne "NULL"} {
         set found [loads $net]
         set next {}
@@ -294,7 +295,8 @@ for {set index 0} {$index < 8} {incr index} {
         set net [[$inst findITerm QN] getNet]
     }
     dict set chains $index [list $length [dict keys $clocks] $end]
-    verdict "chain $index" [expr {$length > 0 && [dict size $clocks] == 1 && $end eq "scan_out\[$index\]"}] \
+    # the last flip-flop may also drive a functional output
+    verdict "chain $index" [expr {$length > 0 && [dict size $clocks] == 1 && ![string match "a *" $end] && "scan_out\[$index\]" in $ports}] \
         "$length flip-flops, clock [join [dict keys $clocks] {, }], ends at $end"
 }
 set unchained [llength [lmap {name on} $flops { if {$on} continue; set name }]]
@@ -311,7 +313,7 @@ foreach clock {clk axi_clk} {
 set counts {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     dict incr counts [expr {[string match *_SL [$master getName]] ? "slvt" : "other"}]
 }
 set slvt [expr {[dict exists $counts slvt] ? [dict get $counts slvt] : 0}]

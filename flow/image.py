@@ -1,0 +1,55 @@
+import os
+import re
+
+import pya
+
+platform = os.path.abspath(os.environ["PLATFORM_DIR"])
+width = int(os.environ["IMAGE_WIDTH"])
+macros = os.environ["MACROS"].split()
+
+view = pya.LayoutView()
+view.load_layout(os.environ["IMAGE_GDS"], False)
+layout = view.active_cellview().layout()
+top = layout.top_cell()
+
+# register files: their cells are empty, so their outlines come from the LEF
+outline = layout.layer(1000, 0)
+for macro in macros:
+    with open(f"{platform}/lef/{macro}.lef") as lef:
+        size_x, size_y = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read()).groups())
+    cell = layout.cell(macro)
+    if cell is None:
+        continue
+    box = pya.DBox(0, 0, size_x, size_y)
+    for instance in top.each_inst():
+        if instance.cell_index == cell.cell_index():
+            top.shapes(outline).insert(box.transformed(instance.dcplx_trans))
+
+# signal metal by layer, without the supply mesh above M7 or the inside of the cells
+view.clear_layers()
+colours = {19: 0x808080, 20: 0x4060ff, 30: 0x20c0c0, 40: 0x40c040, 50: 0xe0c020, 60: 0xff8020, 70: 0xff3030}
+for number, colour in colours.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0@1"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+for source, colour in (("1000/0@1", 0xffffff), ("235/0@1", 0xffffff)):
+    properties = pya.LayerPropertiesNode()
+    properties.source = source
+    properties.frame_color = colour
+    properties.fill_color = colour
+    properties.dither_pattern = 1
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier_levels = 1
+view.set_config("background-color", "#000000")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+
+box = top.dbbox()
+height = round(width * box.height() / box.width())
+view.save_image(os.environ["IMAGE_OUT"], width, height)
+print(f"image: {os.environ['IMAGE_OUT']}, {width} x {height} px")
