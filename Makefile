@@ -3,6 +3,10 @@ include tools/tools.mk
 DESIGN_NAME := hrm
 NUM_CORES ?= 4
 
+# the installed flow scripts, whose ASAP7 platform the set-up copies
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 PLATFORM_DIR := build/platform/asap7
 FLOW_DIR := build/flow
 RESULTS_DIR := $(FLOW_DIR)/results
