@@ -165,7 +165,7 @@ test-fourstate:
 	@echo "test-fourstate: the check failed on its bad input"
 
 # continuous integration, the README's test command
-ci: function ci-flow test-checks equivalence early fourstate test-fourstate
+ci: function ci-flow test-checks scan-sim check-routed equivalence early fourstate test-fourstate
 	@echo "ci: passed"
 
 # the whole sign-off from a clean checkout, with the project's own checks
