@@ -24,12 +24,13 @@ pdngen -reset
 
 # M8 straps of the mesh
 # pdngen refuses M8 straps parallel to the rails, so they are drawn here, each over a rail of its own net, where the top
-# via of that rail's stacks joins it to the M9 straps; the two nets lie 21 rows apart
+# via of that rail's stacks joins it to the M9 straps; the two nets lie 11 rows apart. Over the register files, which
+# have no rails, the mesh's own vias join them to M9 and feed the macros, whose drop at one strap every 42 rows was 8%.
 set m8 [[ord::get_db_tech] findLayer M8]
 set core [$block getCoreArea]
 set half_width [expr {round(0.108 * $dbu)}]
-set pitch [expr {round(11.34 * $dbu)}]
-foreach name {VSS VDD} start {2.7 8.37} {
+set pitch [expr {round(5.94 * $dbu)}]
+foreach name {VSS VDD} start {2.7 5.67} {
     set net [$block findNet $name]
     set rails {}
     foreach swire [$net getSWires] {
@@ -51,6 +52,7 @@ foreach name {VSS VDD} start {2.7 8.37} {
 # M5 straps over each register file, down to its M4 supply pins and up to the M8 straps
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -existing
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {1.08 0.54}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -pitch 2.016 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
