@@ -78,5 +78,6 @@ open item.
 Global routing overflow was not recorded for these runs; detailed routing
 ended with no violation each time.
 
-.. image:: 03-first-signoff.png
-   :width: 300
+The layout picture of this run was not kept; run 04 has the picture of the
+layout after the grid change, which differs from this one in the M8 straps
+and the routing that followed them.
