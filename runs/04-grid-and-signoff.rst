@@ -29,6 +29,27 @@ utilization              62.8%            62.8%
 power (workload)         58.7 mW          58.7 mW
 =======================  ===============  ==============  ====================
 
+Figures of the flow by stage, from its own timing reports (ps):
+
+================================  =========  ==========  ========  =========  =======================
+stage                             setup WNS  setup TNS   hold WNS  hold TNS   global route overflow
+================================  =========  ==========  ========  =========  =======================
+placement (ideal clocks)          +45.4      0           +8.7      0
+clock tree, before repair         -655.0     -1,249,715  -58.1     -7,376
+clock tree, repaired              +7.5       0           +10.0     0
+global route, before repair       -9.9       -28.6       -1.3      -1.3       110 tracks, 109 edges
+global route, repaired            +12.6      0           +9.7      0          54 tracks, 53 edges
+detailed route, extracted         +7.6       0           +9.0      0
+================================  =========  ==========  ========  =========  =======================
+
+The -655 ps after the tree is almost all on ``scan_en``, whose case analysis
+the flow lifts after the tree so that the shift paths get hold repair; it is
+then timed at the functional clock to every scan enable pin until repair
+sizes its tree. The overflow counts against the 25% routing reserve, with no
+edge short of real tracks. Hold repair placed about 2,700 buffers. The DRC
+deck checks 41 of the die's 204 windows a run; two more draws of windows
+(seeds 2 and 3) found no marker either.
+
 Lines of the sign-off report::
 
     PASS slack setup/func/SS   0.015999 ns (at least 0), u_pipe3.u_bank1.u_ram/rdata_out[44] to u_pipe3.u_stage_a.w_word[15]$_DFF_P_/D
