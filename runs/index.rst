@@ -14,6 +14,7 @@ run  commit   stage reached       WNS        TNS   hold   overflow  DRC  cell ar
 03a  ee18f1c  sign-off            +10.6      0                     2136                 52,106
 03b  12577fc  sign-off            +25.4      0     +9.4             0    8,870 um2   58,826
 04   f530d25  sign-off            +16.0      0     +9.4   54        0    8,876 um2   58,809
+05   f530d25  sign-off, recorded  +16.0      0     +9.4   54        0    8,876 um2   58,809
 ===  =======  ==================  =========  ====  =====  ========  ===  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
