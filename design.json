@@ -66,6 +66,8 @@
    "+test=core_reset",
    "+test=axi_reset",
    "+test=full_range",
+   "+test=headroom_port",
+   "+test=lock_collision",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3"

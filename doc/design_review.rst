@@ -5,7 +5,10 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each finding below was shown with a
 failing case, and the plan was changed as stated. Findings R1 to R9 come from
 that review. Findings P1 to P4 were found while the specification was written
-from the plan, by working the same kind of cases through it.
+from the plan, by working the same kind of cases through it. Findings S1 to S3
+come from a second review of the plan and the requirements, made after the
+first full layout. Each was given a directed test or a timing check, which was
+run on the design as it stood before any change.
 
 The run names in the last column are runs of the top-level testbench
 (``+test=NAME``) or flow runs recorded in runs/.
@@ -119,3 +122,40 @@ The run names in the last column are runs of the top-level testbench
      - One block-wide refresh timer marks every paused port due; issue is
        round robin.
      - bench run ``test=pause_lock``
+   * - S1
+     - A port's headroom covers one round trip of the port. With the shared
+       pool full, priority 0 is refused, paused and fills the headroom.
+       Priority 1, with no bytes of its own, then sends at line rate, is
+       refused by the shared check and dropped at the full headroom, and its
+       stage W asks for XON, so it is never paused. The new test failed on
+       the design as it stood (only priority 0 was paused).
+     - serious
+     - Each port has a headroom flag, one clock behind its headroom usage
+       counter, that requests XOFF for all eight pairs of the port in stage
+       P. When the counter returns to zero, each pair goes back to its own
+       target without an update. The lock still applies to these changes.
+     - bench run ``test=headroom_port``
+   * - S2
+     - The divider for ``axi_clk`` lies outside the block, so its edges can
+       reach the pin later or earlier than those of ``clk``, by an amount
+       that varies with the corner. A crossing that met hold with ideal pins
+       fails by the difference, and the block's Liberty view has no inner
+       register-to-register paths, so chip timing misses it.
+     - serious
+     - A pin skew of up to 25 ps in either direction is added to the setup
+       and hold uncertainty of every path between the two clocks, in both
+       modes, and the integration notes make it a chip-level constraint.
+     - sign-off timing in modes ``func`` and ``shift`` with the added
+       uncertainty (run records)
+   * - S3
+     - An update that reaches stage P on the tick that ends its pair's lock,
+       with XON pending, could be read as applying the old XON first or as
+       merging the update first, and the RTL and the model could differ.
+     - moderate
+     - Already settled: the specification merges the command into the
+       target first, then applies the result on that tick. The case is now
+       stated in the specification and the interface document. The new test
+       passed on the design as it stood.
+     - bench run ``test=lock_collision`` (set, hold and clear one clock
+       before, on and after that tick; the run fails unless the update meets
+       the tick in the model)

@@ -207,6 +207,13 @@ same port, two priorities in turn            the second sees the port headroom u
                                              first
 a pair changes state while locked            the change waits in the target, and is applied on
                                              the tick that ends the lock if it still differs
+an update reaches stage P on the tick that   the command is merged first: a set keeps the pair
+ends its pair's lock, with XON pending       paused and unlocked; a hold or a clear lets the
+                                             pair resume on that tick
+the first headroom admission on a port       every priority of the port is paused in the same
+                                             cycle as that update's own command, unless locked
+the port's headroom usage returns to zero    each priority returns to its own target, at once or
+                                             on the tick that ends its lock
 two ports of a pipeline request a pause      one per cycle, round robin from the pointer
 refresh pulse while a port's vector changes  one pause, carrying the vector of its issue cycle
 counter read of a pair with updates in       the word includes every update that was in stage

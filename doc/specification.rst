@@ -181,6 +181,17 @@ nothing would re-evaluate it once it was paused and empty, and a pair whose
 packets go to headroom is always set. A release that underflows is judged on
 the cleared pair, so it clears.
 
+The command sets the pair's own target. A port's headroom is sized for one
+round trip of the port, not of each priority, so the first headroom admission
+on a port must pause all eight of its priorities. Otherwise a priority with no
+bytes of its own, sending at line rate into a full port, is never paused and
+loses packets until space frees. Each port therefore has a headroom flag,
+which is 1 in cycle *k* when the port's headroom usage counter was above zero
+in cycle *k*-1. The flag reaches stage P in the same cycle as the update that
+made the counter nonzero, and it requests XOFF for every pair of the port (see
+Pause and lock). When the counter returns to zero, each pair goes back to its
+own target without waiting for an update of its own.
+
 Pause and lock
 --------------
 
@@ -190,18 +201,26 @@ every *T* clocks (*T* is the lock period register plus one). The divider and
 the refresh timer count from zero after the core reset, and each pulse comes
 from a register one clock after its compare. In every cycle,
 for every pair, with the command *c* from stage W (none when the pair is not
-in stage P):
+in stage P) and the headroom flag *H* of the pair's port:
 
 1. target' = 1 on set, 0 on clear, else target;
-2. count' = count - 1 on a tick when count > 0, else count;
-3. if count' = 0 and target' differs from the pause state, the pause state
-   becomes target' and the count is loaded with *N* + 1 (a change is
+2. wanted = target' or *H*;
+3. count' = count - 1 on a tick when count > 0, else count;
+4. if count' = 0 and wanted differs from the pause state, the pause state
+   becomes wanted and the count is loaded with *N* + 1 (a change is
    applied); otherwise the pause state holds and the count becomes count'.
+
+The command is merged into the target before the lock is looked at, also on
+the tick that ends a lock. A set that reaches stage P on that tick replaces a
+pending XON, so the pair stays paused and is not locked again. A hold keeps
+the pending XON and a clear renews it, so the pair resumes on that tick.
 
 *N* is the lock ticks register, 0 to 6 (7 acts as 6). A change is applied at
 once unless the pair is locked (count > 0). A change that arrives while the
-pair is locked is held in the target and applied on the tick that ends the
-lock, if it still differs, without waiting for another update. Two applied
+pair is locked, from a command or from the headroom flag, is applied on the
+tick that ends the lock, if it still differs, without waiting for another
+update. A pair that resumed less than one lock before its port's first
+headroom admission is therefore paused only when its lock ends. Two applied
 changes of one pair are therefore at least *N* x *T* + 1 clocks apart, and a
 lock lasts between *N* x *T* + 1 and (*N* + 1) x *T* clocks. Software sets
 *N* x *T* to at least one link round trip.
@@ -320,14 +339,20 @@ clock      period      note
 
 Paths between the clocks are timed as synchronous, with no synchroniser. The
 configuration registers are on ``axi_clk``, and the core reads them directly.
+The divider and the ``axi_clk`` branch lie outside the block, so the edges of
+the two clocks may be up to 25 ps apart at the block's pins, in either
+direction and at every corner. The constraints add that skew to the
+uncertainty of every path between the clocks (60 ps for setup, 33 ps for
+hold), and chip integration must keep the two pins within it.
 In mode ``shift`` both clocks run at 10,000 ps and ``scan_en`` is high. Every
 flip-flop is a scan flip-flop on one of eight chains of one clock each.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind a wrapper, test enable on
 ``scan_en``) sit on the pipeline data registers (enabled by valid), the
 configuration registers (by write enable), the lookup state (by write) and
-the pause state of each port (by a command for that port, or a lock tick
-while a pair of the port is locked). Every enable also includes its own
+the pause state of each port (by a command for that port, a lock tick
+while a pair of the port is locked, or a change that the port's headroom flag
+makes). Every enable also includes its own
 domain's reset, because the resets are synchronous and a closed gate would
 keep a register from being cleared.
 

@@ -100,6 +100,8 @@ package hrm_model_pkg;
     bit [3:0] errors;
     bit [63:0] word [PAIRS];
     bit [19:0] headroom_usage [PORTS];
+    // ports holding headroom bytes, one clock behind the counters
+    bit headroom_busy [PORTS];
     bit [27:0] pipe_shared [PIPES];
 
     // pool totals path, index 0 is one cycle old
@@ -138,6 +140,7 @@ package hrm_model_pkg;
     bit last_pulse;
     bit stage_l_empty [PIPES];
     int changes;
+    int lock_end_updates;
 
     // lock spacing assertion
     longint unsigned last_change [PAIRS];
@@ -151,6 +154,7 @@ package hrm_model_pkg;
       failed = 0;
       failure = "";
       changes = 0;
+      lock_end_updates = 0;
       last_tick = 0;
       last_pulse = 0;
       reset_history = 2'b11;
@@ -196,6 +200,7 @@ package hrm_model_pkg;
       end
       for (int i = 0; i < PORTS; i++) begin
         headroom_usage[i] = 0;
+        headroom_busy[i] = 0;
         sent[i] = 0;
         refresh_due[i] = 0;
       end
@@ -536,11 +541,14 @@ package hrm_model_pkg;
       longint unsigned total, free_pool, period;
       longint unsigned others [PIPES];
       bit [1:0] command [PAIRS];
+      bit in_stage_p [PAIRS];
+      bit busy_next [PORTS];
       pause_t chosen [PIPES];
       bit [7:0] v;
       int port_index;
       int pair;
       bit next_target;
+      bit wanted;
       bit [2:0] count;
 
       // timers and lock length
@@ -585,15 +593,22 @@ package hrm_model_pkg;
         end
 
       // update stages
-      for (int i = 0; i < PAIRS; i++)
+      for (int i = 0; i < PAIRS; i++) begin
         command[i] = HOLD;
+        in_stage_p[i] = 0;
+      end
       for (int p = 0; p < PIPES; p++) begin
         stage_l_empty[p] = !slot[p][1].update.valid;
-        if (slot[p][4].update.valid)
-          command[pair_of(p, slot[p][4].update.port, slot[p][4].update.prio)] = slot[p][4].command;
+        if (slot[p][4].update.valid) begin
+          pair = pair_of(p, slot[p][4].update.port, slot[p][4].update.prio);
+          command[pair] = slot[p][4].command;
+          in_stage_p[pair] = 1;
+        end
         if (slot[p][3].update.valid)
           stage_w(p);
       end
+      for (int i = 0; i < PORTS; i++)
+        busy_next[i] = headroom_usage[i] != 0;
       for (int p = 0; p < PIPES; p++) begin
         others[p] = 0;
         for (int q = 0; q < PIPES; q++)
@@ -617,14 +632,17 @@ package hrm_model_pkg;
       // lock and pause state of every pair
       for (int i = 0; i < PAIRS; i++) begin
         next_target = command[i] == SET ? 1'b1 : (command[i] == CLEAR ? 1'b0 : target[i]);
+        wanted = next_target || headroom_busy[i / 8];
         count = (tick && lock_count[i] > 0) ? lock_count[i] - 1 : lock_count[i];
-        if (count == 0 && next_target != pause_state[i]) begin
+        if (in_stage_p[i] && tick && lock_count[i] == 1)
+          lock_end_updates++;
+        if (count == 0 && wanted != pause_state[i]) begin
           if (last_change[i] > lock_config_cycle && cycle - last_change[i] < change_gap[i]) begin
             failed = 1;
             $sformat(failure, "pair %0d changed state twice within %0d clocks (cycles %0d and %0d)",
                      i, change_gap[i] - 1, last_change[i], cycle);
           end
-          pause_state[i] = next_target;
+          pause_state[i] = wanted;
           lock_count[i] = ticks + 1;
           last_change[i] = cycle;
           change_gap[i] = ticks * period + 1;
@@ -634,6 +652,9 @@ package hrm_model_pkg;
         end
         target[i] = next_target;
       end
+
+      for (int i = 0; i < PORTS; i++)
+        headroom_busy[i] = busy_next[i];
 
       // timers
       lock_timer = timer_tick ? 16'd0 : lock_timer + 16'd1;

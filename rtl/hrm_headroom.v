@@ -14,6 +14,9 @@ module hrm_headroom #(
     input update,
     input [19:0] usage_next,
 
+    // ports holding headroom bytes, for stage P
+    output [15:0] busy,
+
     // configuration port
     input cfg_we,
     input [15:2] cfg_addr,
@@ -55,6 +58,18 @@ generate
                 usage_q <= usage_next;
 
         assign usages[index*20 +: 20] = usage_q;
+
+        // The flag lags the counter by one clock, so that it reaches stage P together with the update that
+        // changed the counter.
+        reg busy_q;
+
+        always @(posedge clk)
+            if (!rst_n)
+                busy_q <= 1'b0;
+            else
+                busy_q <= usage_q != 20'd0;
+
+        assign busy[index] = busy_q;
 
         // headroom size
         wire size_enable = (size_write && cfg_addr[5:2] == PORT_ID) || !axi_rst_n;

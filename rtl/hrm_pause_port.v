@@ -12,6 +12,9 @@ module hrm_pause_port (
     input lock_tick,
     input [2:0] lock_load,
 
+    // the port holds headroom bytes
+    input headroom_busy,
+
     output reg [7:0] pause
 );
 
@@ -20,6 +23,7 @@ reg [23:0] count;
 
 wire [7:0] locked;
 wire [7:0] target_next;
+wire [7:0] wanted;
 wire [7:0] change;
 wire [23:0] count_next;
 
@@ -33,17 +37,19 @@ generate
 
         assign locked[index] = current != 3'd0;
         assign target_next[index] = (command && prio == PRIO_ID) ? set : target[index];
-        assign change[index] = counted == 3'd0 && target_next[index] != pause[index];
+        assign wanted[index] = target_next[index] || headroom_busy;
+        assign change[index] = counted == 3'd0 && wanted[index] != pause[index];
         assign count_next[index*3 +: 3] = change[index] ? lock_load : counted;
     end
 endgenerate
 
-// the port is clocked by a command or by a tick while a pair is locked
+// The port is clocked by a command, by a tick while a pair is locked, and by a change that the headroom flag
+// alone makes.
 wire port_clk;
 
 hrm_clock_gate u_port_gate (
     .clk(clk),
-    .enable(command || (lock_tick && locked != 8'd0) || !rst_n),
+    .enable(command || (lock_tick && locked != 8'd0) || change != 8'd0 || !rst_n),
     .test_enable(scan_en),
     .gated_clk(port_clk)
 );

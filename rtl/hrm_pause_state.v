@@ -12,6 +12,9 @@ module hrm_pause_state (
     input lock_tick,
     input [2:0] lock_ticks,
 
+    // ports holding headroom bytes
+    input [15:0] headroom_busy,
+
     // pause states, port p at bits p*8 +: 8
     output [127:0] pause
 );
@@ -35,6 +38,7 @@ generate
             .prio(p_pair[2:0]),
             .lock_tick(lock_tick),
             .lock_load(lock_load),
+            .headroom_busy(headroom_busy[port]),
             .pause(pause[port*8 +: 8])
         );
     end

@@ -98,6 +98,7 @@ wire [63:0] bank1_data;
 wire [19:0] port_usage;
 wire [19:0] port_size;
 wire [19:0] port_usage_next;
+wire [15:0] headroom_busy;
 wire [29:0] others_borrow;
 wire [63:0] a_word;
 
@@ -246,6 +247,7 @@ hrm_headroom #(
     .size(port_size),
     .update(a_valid),
     .usage_next(port_usage_next),
+    .busy(headroom_busy),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
@@ -335,6 +337,7 @@ hrm_pause_state u_pause_state (
     .p_pair(p_pair),
     .lock_tick(lock_tick),
     .lock_ticks(lock_ticks),
+    .headroom_busy(headroom_busy),
     .pause(pause)
 );
 

@@ -1459,8 +1459,8 @@ module hrm_tb;
       period = model.lock_period + 1;
       drain(2);
       tick = next_tick_cycle();
-      // the update pushed now is on the pins in the next cycle and in stage P four cycles later
-      start = longint'(tick) + offset - 4 - longint'(cycle) - 1;
+      // an update pushed behind start idle slots is in stage P in cycle start + 4 from now
+      start = longint'(tick) + offset - 4 - longint'(cycle);
       while (start < 0)
         start += period;
       push_idle(pipe, int'(start));
@@ -1588,6 +1588,131 @@ module hrm_tb;
       write_register(REFRESH, 0);
       empty_pairs();
       wait_cycles(60);
+    endtask
+
+    // the vector that a port last sent must reach a value within a number of clocks
+    task expect_port_vector(int port_index, bit [7:0] vector, int bound, string what);
+      int waited;
+      waited = 0;
+      while (last_xoff[port_index] != vector) begin
+        next_cycle();
+        waited++;
+        if (waited > bound)
+          bench_fail($sformatf("%s: port %0d last sent %b, expected %b", what, port_index, last_xoff[port_index], vector));
+      end
+    endtask
+
+    // test: headroom in use on a port pauses all eight priorities
+
+    // A port of 100 Gb/s with a round trip of 1 us has 12,500 bytes of headroom. Priority 0 fills the pipeline
+    // pool (no reserve) and then the headroom. Every priority of the port must be paused from its first headroom
+    // admission, since the headroom covers one round trip of the port and not one for each priority. Priority 1
+    // then sends into the full port, is dropped, and stays paused although its own usage is zero. Once the
+    // headroom is released, priorities 1 to 7 resume without an update of their own, and priority 0 stays paused,
+    // since its shared usage is above its XON level.
+    task test_headroom_port();
+      int port;
+      int port_index;
+      int pair;
+      int bound;
+      set_pools(100000, 0, 12000, 12000, 12000, 12000);
+      set_profile(0, 7, 0, 95000);
+      set_headroom_range(0, 63, 12500, 12500);
+      set_lock(1, 15);
+      write_register(QUANTA, 16'h0100);
+      write_register(CONTROL, 1);
+      bound = 2 * 16 + 30;
+      for (int p = 0; p < 4; p++) begin
+        port = (p * 5 + 3) % 16;
+        port_index = p * 16 + port;
+        pair = pair_of(p, port, 0);
+        clear_headroom_marks();
+        for (int i = 0; i < 30; i++) begin
+          push(p, 0, port, 0, 1500);
+          push_idle(p, 1);
+        end
+        while (first_headroom_cycle[pair] < 0) begin
+          next_cycle();
+          if (update_queue[p].size() == 0)
+            bench_fail("case 1: priority 0 never reached headroom");
+        end
+        expect_port_vector(port_index, 8'hFF, 30, "case 1: pause of the whole port at the first headroom admission");
+        drain();
+        if (model.headroom_usage[port_index] == 0)
+          bench_fail("case 1: the port holds no headroom bytes");
+
+        for (int i = 0; i < 8; i++)
+          push(p, 0, port, 1, 1500);
+        drain();
+        wait_cycles(bound);
+        if (last_xoff[port_index] != 8'hFF)
+          bench_fail($sformatf("case 1: priority 1 resumed while the port holds headroom bytes (sent %b)", last_xoff[port_index]));
+
+        while (model.headroom_usage[port_index] > 0) begin
+          push(p, 1, port, 0, model.headroom_usage[port_index] > 4000 ? 4000 : int'(model.headroom_usage[port_index]));
+          drain(8);
+        end
+        expect_port_vector(port_index, 8'h01, bound, "case 1: resume of priorities 1 to 7 once the headroom is empty");
+        empty_pairs();
+        expect_port_vector(port_index, 8'h00, bound, "case 1: resume of priority 0 once empty");
+      end
+    endtask
+
+    // test: an update in stage P on the tick that ends a lock
+
+    // A pair is paused, and a clear while it is locked leaves a resume pending. A third update reaches stage P
+    // one clock before, on, or one clock after the tick that ends the lock. A set replaces the pending resume,
+    // so the pair stays paused. A hold keeps the pending resume and a clear renews it, so the pair resumes on
+    // that tick. The run fails unless every update at offset 0 met the lock's last tick in the model.
+    task test_lock_collision();
+      int port;
+      int pair;
+      int bytes;
+      int count;
+      int period;
+      int met;
+      longint unsigned tick;
+      longint signed start;
+      set_pools(10000, 0, 1000000, 1000000, 1000000, 1000000);
+      set_profile(0, 7, 0, 5000);
+      set_headroom_range(0, 63, 0, 0);
+      set_lock(2, 9);
+      write_register(QUANTA, 16'h0040);
+      write_register(CONTROL, 1);
+      period = model.lock_period + 1;
+      for (int variant = 0; variant < 3; variant++)
+        for (int offset = -1; offset <= 1; offset++)
+          for (int p = 0; p < 4; p++) begin
+            port = (variant * 3 + offset + 1 + p) % 16;
+            pair = pair_of(p, port, (p + variant) % 8);
+            // set, hold and clear: at or above the limit, between the XON level and the limit, at or below it
+            bytes = variant == 0 ? 10000 : (variant == 1 ? 7000 : 3000);
+            push(p, 0, port, pair % 8, 10000);
+            drain(2);
+            expect_pause_bit(pair, 1, 30, "case 3: pause");
+            push(p, 1, port, pair % 8, 10000);
+            drain(6);
+            count = model.lock_count[pair];
+            if (count == 0 || model.pause_state[pair] != 1 || model.target[pair] != 0)
+              bench_fail($sformatf("case 3: pair %0d is not locked with a resume pending (count %0d, state %0d, target %0d)", pair, count, model.pause_state[pair], model.target[pair]));
+            tick = next_tick_cycle() + longint'(count - 1) * period;
+            start = longint'(tick) + offset - 4 - longint'(cycle);
+            if (start < 0)
+              bench_fail("case 3: the lock ends too soon to place the update");
+            met = model.lock_end_updates;
+            push_idle(p, int'(start));
+            push(p, 0, port, pair % 8, bytes);
+            drain(8);
+            if (offset == 0 && model.lock_end_updates != met + 1)
+              bench_fail($sformatf("case 3: the update of pair %0d missed the tick that ends its lock", pair));
+            wait_cycles(30);
+            if (offset <= 0 && last_xoff[pair / 8][pair % 8] != (variant == 0))
+              bench_fail($sformatf("case 3: pair %0d sent %s after a %s at offset %0d", pair,
+                                   last_xoff[pair / 8][pair % 8] ? "XOFF" : "XON",
+                                   variant == 0 ? "set" : (variant == 1 ? "hold" : "clear"), offset));
+            empty_pairs();
+            wait_cycles(4 * period);
+          end
     endtask
 
     // one write to each register in turn, each register read back while the next is written
@@ -2456,6 +2581,8 @@ module hrm_tb;
         "axi_reset": test_axi_reset();
         "random": test_random();
         "full_range": test_full_range();
+        "headroom_port": test_headroom_port();
+        "lock_collision": test_lock_collision();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
       drain(20);
