@@ -38,7 +38,7 @@ FLOW_TCL := flow/common.tcl
 ODB = $(RESULTS_DIR)/$(1).odb
 
 .PHONY: function ci fourstate test-fourstate signoff platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
-	check-withdrawn check-routed check-flow scan-sim ci-flow test-checks clean-flow
+	check-withdrawn check-routed check-flow scan-sim ci-flow test-checks clean-flow views check-views
 
 platform:
 	@$(REDO) platform "flow/platform.sh" "$(PLATFORM_DIR)/lef/$(MACROS).lef" sh flow/platform.sh $(PLATFORM_DIR)
@@ -95,6 +95,26 @@ image: gds
 	@$(REDO) image "$(GDS) flow/image.py" "$(IMAGE)" \
 		env IMAGE_GDS=$(GDS) IMAGE_OUT=$(IMAGE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
 
+# hand-off views of the routed block
+# each corner's timing model and each mode's constraints come from a session of their own
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS_WORK_DIR := $(FLOW_DIR)/views_work
+VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv _slow.lib _fast.lib _func.sdc _shift.sdc)
+SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc
+VIEWS_INPUTS := $(call ODB,8_route) $(RESULTS_DIR)/8_route.v $(RESULTS_DIR)/8_route.spef $(FLOW_TCL) flow/views.tcl
+VIEWS_PART = $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),$(3))" \
+	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl
+
+views: route
+	@$(call VIEWS_PART,slow,$(SDC_FILES),_slow.lib)
+	@$(call VIEWS_PART,fast,$(SDC_FILES),_fast.lib)
+	@$(call VIEWS_PART,func,$(SDC_FILES),_func.sdc)
+	@$(call VIEWS_PART,shift,$(SHIFT_SDC_FILES),_shift.sdc)
+	@$(call VIEWS_PART,common,,.lef .v .spef _pins.csv)
+
+check-views: views
+	python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_NAME)
+
 # shift through every chain of the routed netlist
 SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
 SCAN_SIM = SCAN_SIM_CMD="$(SCAN_SIM_CMD)" python3 scripts/scan_sim.py --chains $(REPORTS_DIR)/scan_chains.rpt --top $(DESIGN_NAME) \
@@ -130,7 +150,7 @@ clean-flow:
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
-test-checks: route
+test-checks: route views
 	@mkdir -p $(BAD_DIR)
 	@sed -f tests/cases/floorplan_bank0_unmirrored.sed $(RESULTS_DIR)/5_place.def > $(BAD_DIR)/bank0_unmirrored.def
 	@CHECK_DB=$(BAD_DIR)/bank0_unmirrored.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_floorplan.log 2>&1; \
@@ -147,6 +167,12 @@ test-checks: route
 	@$(SCAN_SIM) --netlist $(BAD_DIR)/scan_chain_broken.v --work $(SCAN_SIM_DIR)/broken > $(BAD_DIR)/scan_sim.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL chain' $(BAD_DIR)/scan_sim.log \
 		|| { echo "scan_sim did not fail on a broken chain"; exit 1; }
+	@rm -rf $(BAD_DIR)/views && mkdir -p $(BAD_DIR)/views
+	@for view in $(filter-out $(DESIGN_NAME).lef,$(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(BAD_DIR)/views/$$view; done
+	@sed -f tests/cases/views_lef_pin_dropped.sed $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(BAD_DIR)/views/$(DESIGN_NAME).lef
+	@python3 scripts/check_views.py $(BAD_DIR)/views --top $(DESIGN_NAME) > $(BAD_DIR)/check_views.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL pins: $(DESIGN_NAME).lef lacks' $(BAD_DIR)/check_views.log \
+		|| { echo "check_views did not fail on an abstract without adm0_valid"; exit 1; }
 	@echo "test-checks: each check failed on its bad input"
 
 # sign-off of the sources alone: lock, design, bench on the RTL, coverage and mutants
@@ -165,10 +191,10 @@ test-fourstate:
 	@echo "test-fourstate: the check failed on its bad input"
 
 # continuous integration, the README's test command
-ci: function ci-flow test-checks scan-sim check-routed equivalence early fourstate test-fourstate
+ci: function ci-flow test-checks check-views scan-sim check-routed equivalence early fourstate test-fourstate
 	@echo "ci: passed"
 
 # the whole sign-off from a clean checkout, with the project's own checks
 SIGNOFF_CORES ?= 8
-signoff: image scan-sim fourstate check-routed check-withdrawn
+signoff: image check-views scan-sim fourstate check-routed check-withdrawn
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)

@@ -1,0 +1,126 @@
+Traunsee-HRM integration notes
+==============================
+
+``hrm`` is delivered as one hardened block with its own clock trees, power
+grid up to M9 and scan chains. This document gives what chip integration
+needs to place it, connect it and time it. The ports and registers are in the
+Traunsee-HRM interface specification, and the behaviour behind them in the
+Traunsee-HRM specification.
+
+Views
+-----
+
+``make views`` writes the views of the routed block into build/flow/views/,
+and ``make check-views`` checks that they agree with each other.
+
+==================  ============================================================
+file                content
+==================  ============================================================
+``hrm.gds``         layout, in build/flow/results/; the register files are
+                    empty cells
+``hrm.lef``         abstract: pins, M1 to M7 blocked over the whole block, the
+                    M8 and M9 supply straps as pins
+``hrm.v``           routed netlist without filler and tap cells
+``hrm.spef``        parasitics of the routed block
+``hrm_slow.lib``    timing model at SS, 0.63 V, 100 C, mode ``func``
+``hrm_fast.lib``    timing model at FF, mode ``func``
+``hrm_func.sdc``    constraints of mode ``func`` as resolved after the trees
+``hrm_shift.sdc``   constraints of mode ``shift`` as resolved after the trees
+``hrm_pins.csv``    pin order: name, direction, side, layer and centre
+==================  ============================================================
+
+Each timing model is written in a session that loads only its own corner's
+libraries, so that the fast model cannot carry slow clock-to-output delays.
+The models are written from the constraints without their driving cells. The
+setup and hold arcs include the block's 5% derates, but the clock-to-output
+arcs are nominal, so the top must derate the block's instances as it derates
+its own cells. The register files' extra 5% for their typical-only view is not
+in the models. ``scan_en`` has no arcs, because mode ``func`` holds it low.
+
+Floorplan and pins
+------------------
+
+The die is 111.024 by 166.320 um. Pins are on M4 at the west and east edges
+and on M5 at the north and south edges.
+
+=====  =====  ====================================================================
+side   pins   contents
+=====  =====  ====================================================================
+west   92     update inputs, pipeline 0 northmost
+east   132    admit then pause outputs of each pipeline, pipeline 0 northmost
+north  118    AXI slave, ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
+south  17     ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  =====  ====================================================================
+
+Signal routing inside the block uses M1 to M7, so the top can cross the block
+on M8 and M9 only where its own grid leaves room.
+
+Clocks
+------
+
+``clk`` runs at 1,176 ps and ``axi_clk`` at 2,352 ps. ``axi_clk`` is divided
+from ``clk`` outside the block, and its rising edges must coincide with every
+second rising edge of ``clk``. Paths between the two clocks are timed as
+synchronous and have no synchroniser.
+
+The two clock pins may be at most 25 ps apart, in either direction, at every
+corner. The block's constraints add this skew to the uncertainty of every path
+between the clocks, so a larger difference at the pins can break setup or
+hold inside the block, where the timing models cannot show it. Chip timing
+must check it as a skew between the two pins, for the edges that coincide.
+
+The block balances both trees from the north pins. The port budgets count from
+the mean clock arrival at the block's registers, so the top sees the block's
+insertion delay in the models' arcs.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low and synchronous to ``clk`` and
+``axi_clk``. Each must come from a register of its own clock outside the
+block, with at most half of its clock period outside (588 ps and 1,176 ps).
+
+Port budgets
+------------
+
+==================  =============  ===============================================
+ports               clock          budget outside the block, mode ``func``
+==================  =============  ===============================================
+``upd*``            ``clk``        input arrives at most 530 ps after the edge
+``adm*``            ``clk``        output needed at most 470 ps after the edge
+``pause*``          ``clk``        output needed at most 640 ps after the edge
+``s_axi_*``         ``axi_clk``    1,180 ps each way
+``rst_n``           ``clk``        588 ps
+``axi_rst_n``       ``axi_clk``    1,176 ps
+==================  =============  ===============================================
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
+output to drive 2 fF. Hold is met with inputs that change at the clock edge
+or later.
+
+Scan
+----
+
+In mode ``shift`` both clocks run at 10,000 ps and ``scan_en`` is high.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 4 are on
+``clk`` and chains 5 to 7 on ``axi_clk``. ``SDFHx1`` has only an inverted
+output, so each chain inverts along its length, and the chain lengths and
+inversions are in build/flow/reports/scan_chains.rpt. ``scan_en`` must be low
+in mode ``func``.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, with the M8 straps below them,
+for ``VDD`` and ``VSS``. The block's own static drop is 2.2% of the supply
+with every M9 strap fed, against the specification's 3% for the chip. The
+top's own drop adds to it, so the top has about 0.8% left between its bumps
+and the block's straps. The register files are counted at the
+specification's 1.5 mW each on top of their Liberty power.
+
+Register files
+--------------
+
+The eight ``fakeregfile_64x64`` instances have no layout in the kit, so they
+are empty cells in the GDS, and the chip's memory compiler output must be
+merged in their place. ``fakeregfile_128x64`` is not used.

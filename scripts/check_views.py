@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+CLOCKS = ("clk", "axi_clk")
+COLUMNS = ["pin", "direction", "side", "layer", "x_um", "y_um"]
+SIDES = ("west", "east", "north", "south")
+BLOCK_LAYERS = {f"M{level}" for level in range(1, 8)}
+DIRECTIONS = {"input", "output", "inout"}
+
+
+class Unparsed(Exception):
+    pass
+
+
+def bus_bits(name, first, last):
+    step = 1 if last >= first else -1
+    return [f"{name}[{bit}]" for bit in range(first, last + step, step)]
+
+
+# LEF
+
+def lef_tokens(text):
+    text = re.sub(r"#[^\n]*", " ", text)
+    return re.findall(r'"[^"]*"|;|[^\s;]+', text)
+
+
+class LefReader:
+    def __init__(self, tokens):
+        self.tokens = tokens
+        self.at = 0
+
+    def next(self):
+        if self.at >= len(self.tokens):
+            raise Unparsed("ends in the middle of a statement")
+        token = self.tokens[self.at]
+        self.at += 1
+        return token
+
+    def statement(self):
+        words = []
+        while True:
+            token = self.next()
+            if token == ";":
+                return words
+            words.append(token)
+
+    def until_end(self, name):
+        while True:
+            if self.next() == "END" and self.next() == name:
+                return
+
+
+def read_lef(path, top):
+    reader = LefReader(lef_tokens(path.read_text()))
+    macro = None
+    while reader.at < len(reader.tokens):
+        keyword = reader.next()
+        if keyword in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID"):
+            reader.statement()
+        elif keyword in ("UNITS", "PROPERTYDEFINITIONS"):
+            reader.until_end(keyword)
+        elif keyword == "MACRO":
+            name = reader.next()
+            body = read_macro(reader, name)
+            if name == top:
+                macro = body
+        elif keyword == "END" and reader.next() == "LIBRARY":
+            break
+        else:
+            raise Unparsed(f"unexpected {keyword} at token {reader.at}")
+    if macro is None:
+        raise Unparsed(f"has no MACRO {top}")
+    return macro
+
+
+def read_macro(reader, name):
+    macro = {"size": None, "pins": {}, "obstructions": set()}
+    while True:
+        keyword = reader.next()
+        if keyword == "END":
+            if reader.next() != name:
+                raise Unparsed(f"MACRO {name} ends with another name")
+            return macro
+        if keyword == "SIZE":
+            words = reader.statement()
+            if len(words) != 3 or words[1] != "BY":
+                raise Unparsed(f"MACRO {name} has a SIZE without BY")
+            macro["size"] = (float(words[0]), float(words[2]))
+        elif keyword in ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE", "PROPERTY", "SOURCE", "EEQ", "LEQ"):
+            reader.statement()
+        elif keyword == "PIN":
+            pin = reader.next()
+            if pin in macro["pins"]:
+                raise Unparsed(f"PIN {pin} comes twice")
+            macro["pins"][pin] = read_pin(reader, pin)
+        elif keyword == "OBS":
+            for layer, _ in read_shapes(reader):
+                macro["obstructions"].add(layer)
+        elif keyword == "DENSITY":
+            reader.until_end(keyword)
+        else:
+            raise Unparsed(f"unexpected {keyword} in MACRO {name}")
+
+
+def read_pin(reader, name):
+    pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+    while True:
+        keyword = reader.next()
+        if keyword == "END":
+            if reader.next() != name:
+                raise Unparsed(f"PIN {name} ends with another name")
+            return pin
+        if keyword == "PORT":
+            pin["shapes"] += read_shapes(reader)
+        elif keyword in ("DIRECTION", "USE"):
+            words = reader.statement()
+            pin[keyword.lower()] = words[0] if words else None
+        elif keyword.startswith("ANTENNA") or keyword in ("SHAPE", "PROPERTY", "TAPERRULE", "MUSTJOIN", "NETEXPR",
+                                                          "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"):
+            reader.statement()
+        else:
+            raise Unparsed(f"unexpected {keyword} in PIN {name}")
+
+
+# shapes of a PORT or OBS block, as (layer, statement) pairs
+def read_shapes(reader):
+    shapes = []
+    layer = None
+    while True:
+        keyword = reader.next()
+        if keyword == "END":
+            return shapes
+        words = reader.statement()
+        if keyword == "LAYER":
+            layer = words[0]
+        elif keyword in ("RECT", "POLYGON"):
+            if layer is None:
+                raise Unparsed(f"{keyword} before any LAYER")
+            shapes.append((layer, words))
+        elif keyword not in ("VIA", "WIDTH", "CLASS"):
+            raise Unparsed(f"unexpected {keyword} among shapes")
+
+
+def lef_pins(path, top, failures):
+    macro = read_lef(path, top)
+    if macro["size"] is None:
+        raise Unparsed(f"MACRO {top} has no SIZE")
+    signals = {}
+    supplies = set()
+    for name, pin in macro["pins"].items():
+        layers = {layer for layer, _ in pin["shapes"]}
+        if not layers:
+            failures.append(f"FAIL shapes: {path.name} pin {name} has no shape")
+        if pin["use"] in ("POWER", "GROUND"):
+            supplies.add(pin["use"])
+            continue
+        signals[name] = (pin["direction"] or "").lower()
+        if layers - BLOCK_LAYERS:
+            failures.append(f"FAIL layers: {path.name} pin {name} lies on {' '.join(sorted(layers - BLOCK_LAYERS))}")
+    for use in ("POWER", "GROUND"):
+        if use not in supplies:
+            failures.append(f"FAIL supply: {path.name} has no {use.lower()} pin")
+    if macro["obstructions"] - BLOCK_LAYERS:
+        layers = " ".join(sorted(macro["obstructions"] - BLOCK_LAYERS))
+        failures.append(f"FAIL layers: {path.name} has obstructions on {layers}")
+    return signals, macro["size"]
+
+
+# Liberty
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+def liberty_tokens(text):
+    text = text.replace("\\\n", " ")
+    tokens = []
+    at = 0
+    while at < len(text):
+        match = LIBERTY_TOKEN.match(text, at)
+        if not match:
+            raise Unparsed(f"unreadable text at offset {at}")
+        token = match.group()
+        at = match.end()
+        if token.isspace() or token.startswith("/*"):
+            continue
+        tokens.append(token)
+    return tokens
+
+
+def unquote(word):
+    return word[1:-1] if word.startswith('"') and word.endswith('"') else word
+
+
+# a group is (kind, arguments, attributes, subgroups)
+def read_liberty_group(tokens, at, kind, arguments):
+    attributes = {}
+    groups = []
+    while True:
+        if at >= len(tokens):
+            raise Unparsed(f"group {kind} is not closed")
+        name = tokens[at]
+        if name == "}":
+            return (kind, arguments, attributes, groups), at + 1
+        if at + 1 >= len(tokens):
+            raise Unparsed(f"ends after {name}")
+        if tokens[at + 1] == ":":
+            end = at + 2
+            while end < len(tokens) and tokens[end] not in (";", "{", "}"):
+                end += 1
+            if end >= len(tokens) or tokens[end] != ";":
+                raise Unparsed(f"attribute {name} has no semicolon")
+            attributes[name] = " ".join(unquote(word) for word in tokens[at + 2:end])
+            at = end + 1
+        elif tokens[at + 1] == "(":
+            end = at + 2
+            while end < len(tokens) and tokens[end] != ")":
+                end += 1
+            if end >= len(tokens):
+                raise Unparsed(f"{name} has no closing parenthesis")
+            words = [unquote(word) for word in tokens[at + 2:end] if word != ","]
+            at = end + 1
+            if at < len(tokens) and tokens[at] == "{":
+                group, at = read_liberty_group(tokens, at + 1, name, words)
+                groups.append(group)
+            elif at < len(tokens) and tokens[at] == ";":
+                at += 1
+        else:
+            raise Unparsed(f"unexpected {tokens[at + 1]} after {name}")
+
+
+def read_liberty(path):
+    tokens = liberty_tokens(path.read_text())
+    if len(tokens) < 5 or tokens[0] != "library" or tokens[1] != "(" or tokens[3] != ")" or tokens[4] != "{":
+        raise Unparsed("does not start with a library group")
+    library, at = read_liberty_group(tokens, 5, "library", [unquote(tokens[2])])
+    if at != len(tokens):
+        raise Unparsed(f"has text after the library group: {tokens[at]}")
+    return library
+
+
+def liberty_pins(path, top, failures):
+    library = read_liberty(path)
+    cells = [group for group in library[3] if group[0] == "cell" and group[1] == [top]]
+    if len(cells) != 1:
+        raise Unparsed(f"has {len(cells)} cells named {top}, one expected")
+    cell = cells[0]
+    types = {group[1][0]: group[2] for group in library[3] + cell[3] if group[0] == "type"}
+    pins = {}
+    clocks = set()
+    for kind, arguments, attributes, groups in cell[3]:
+        if kind == "pin":
+            direction = attributes.get("direction")
+            pins[arguments[0]] = direction
+            if attributes.get("clock") == "true":
+                clocks.add(arguments[0])
+        elif kind == "bus":
+            name = arguments[0]
+            bus_type = types.get(attributes.get("bus_type"))
+            if bus_type is None or "bit_from" not in bus_type or "bit_to" not in bus_type:
+                raise Unparsed(f"bus {name} has no type with bit_from and bit_to")
+            bits = bus_bits(name, int(bus_type["bit_from"]), int(bus_type["bit_to"]))
+            members = {group[1][0]: group[2] for group in groups if group[0] == "pin"}
+            for member in members:
+                if member not in bits:
+                    raise Unparsed(f"bus {name} holds pin {member} outside its range")
+            for bit in bits:
+                pins[bit] = members.get(bit, {}).get("direction", attributes.get("direction"))
+    for clock in CLOCKS:
+        if clock not in clocks:
+            failures.append(f"FAIL clocks: {path.name} has no clock pin {clock}")
+    return pins
+
+
+# Verilog
+
+def netlist_ports(path, top):
+    text = path.read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    match = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S)
+    if not match:
+        raise Unparsed(f"has no module {top}")
+    header = [name.strip() for name in match.group(1).split(",") if name.strip()]
+    for name in header:
+        if not re.fullmatch(r"[A-Za-z_][\w$]*|\\\S+", name):
+            raise Unparsed(f"module {top} has a port list entry that is no name: {name}")
+    ports = {}
+    declared = set()
+    pattern = r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]*);"
+    for direction, first, last, names in re.findall(pattern, match.group(2), re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if not re.fullmatch(r"[A-Za-z_][\w$]*|\\\S+", name):
+                raise Unparsed(f"module {top} declares a port that is no name: {name}")
+            declared.add(name)
+            bits = bus_bits(name, int(first), int(last)) if first else [name]
+            for bit in bits:
+                ports[bit] = direction
+    if declared != set(header):
+        difference = sorted(declared.symmetric_difference(header))
+        raise Unparsed(f"module {top} lists and declares different ports: {' '.join(difference[:5])}")
+    return ports
+
+
+# pin list
+
+def pin_list(path, size, failures):
+    pins = {}
+    with open(path, newline="") as table:
+        rows = list(csv.reader(table))
+    if not rows or rows[0] != COLUMNS:
+        raise Unparsed(f"does not start with the header {','.join(COLUMNS)}")
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(COLUMNS):
+            raise Unparsed(f"line {number} has {len(row)} fields")
+        name, direction, side, layer, x, y = row
+        try:
+            x, y = float(x), float(y)
+        except ValueError:
+            raise Unparsed(f"line {number} has a position that is no number")
+        if direction not in DIRECTIONS or side not in SIDES or not layer:
+            raise Unparsed(f"line {number} is no pin line: {','.join(row)}")
+        if name in pins:
+            failures.append(f"FAIL pin list: {path.name} lists {name} twice")
+        pins[name] = direction
+        if size:
+            gaps = {"west": x, "east": size[0] - x, "south": y, "north": size[1] - y}
+            if min(gaps.values()) < 0 or gaps[side] != min(gaps.values()):
+                failures.append(f"FAIL pin list: {path.name} puts {name} on the {side} side at {x} {y}")
+    return pins
+
+
+def small_views(views, top, failures):
+    for mode in MODES:
+        path = views / f"{top}_{mode}.sdc"
+        text = path.read_text()
+        for clock in CLOCKS:
+            if not re.search(rf"^create_clock\s.*\[get_ports \{{?{clock}\}}?\]", text, re.M):
+                failures.append(f"FAIL constraints: {path.name} creates no clock on {clock}")
+        if re.search(r"^\s*source\s", text, re.M):
+            failures.append(f"FAIL constraints: {path.name} sources another file")
+    path = views / f"{top}.spef"
+    with open(path) as spef:
+        head = spef.read(4096)
+    if not head.startswith("*SPEF") or not re.search(rf'^\*DESIGN\s+"?{re.escape(top)}"?\s*$', head, re.M):
+        failures.append(f"FAIL parasitics: {path.name} is no SPEF of {top}")
+
+
+def compare(reference, name, pins, failures):
+    missing = sorted(set(reference) - set(pins))
+    extra = sorted(set(pins) - set(reference))
+    if missing:
+        failures.append(f"FAIL pins: {name} lacks {len(missing)} port(s) of the netlist: {' '.join(missing[:8])}")
+    if extra:
+        failures.append(f"FAIL pins: {name} has {len(extra)} pin(s) that the netlist lacks: {' '.join(extra[:8])}")
+    wrong = sorted(pin for pin in set(reference) & set(pins) if pins[pin] != reference[pin])
+    if wrong:
+        failures.append(f"FAIL direction: {name} differs from the netlist on {' '.join(wrong[:8])}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks that the hand-off views of a block agree on its pins.")
+    parser.add_argument("views", type=Path)
+    parser.add_argument("--top", default="hrm")
+    arguments = parser.parse_args()
+    views, top = arguments.views, arguments.top
+
+    files = [f"{top}.lef", f"{top}.v", f"{top}.spef", f"{top}_pins.csv"]
+    files += [f"{top}_{corner}.lib" for corner in CORNERS] + [f"{top}_{mode}.sdc" for mode in MODES]
+    missing = [name for name in files if not (views / name).is_file() or (views / name).stat().st_size == 0]
+    for name in missing:
+        print(f"FAIL missing: {views / name}")
+    if missing:
+        sys.exit(1)
+
+    failures = []
+    readers = [(f"{top}.v", lambda path: netlist_ports(path, top)),
+               (f"{top}.lef", lambda path: lef_pins(path, top, failures))]
+    readers += [(f"{top}_{corner}.lib", lambda path: liberty_pins(path, top, failures)) for corner in CORNERS]
+    found = {}
+    for name, reader in readers:
+        try:
+            found[name] = reader(views / name)
+        except (Unparsed, ValueError, IndexError) as error:
+            failures.append(f"FAIL unparsed: {name} {error}")
+
+    size = None
+    if f"{top}.lef" in found:
+        found[f"{top}.lef"], size = found[f"{top}.lef"]
+    try:
+        found[f"{top}_pins.csv"] = pin_list(views / f"{top}_pins.csv", size, failures)
+    except Unparsed as error:
+        failures.append(f"FAIL unparsed: {top}_pins.csv {error}")
+    small_views(views, top, failures)
+
+    reference = found.get(f"{top}.v")
+    if reference is not None:
+        if not reference:
+            failures.append(f"FAIL pins: {top}.v has no ports")
+        for name, pins in found.items():
+            if name != f"{top}.v":
+                compare(reference, name, pins, failures)
+
+    for failure in failures:
+        print(failure)
+    if failures:
+        sys.exit(1)
+    print(f"check_views: {len(reference)} pins agree in the abstract, both timing models, the netlist and the pin list")
+    print("check_views: passed")
+
+
+if __name__ == "__main__":
+    main()
