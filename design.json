@@ -67,7 +67,6 @@
    "+test=axi_reset",
    "+test=full_range",
    "+test=headroom_port",
-   "+test=lock_collision",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3"

@@ -156,6 +156,6 @@ The run names in the last column are runs of the top-level testbench
        target first, then applies the result on that tick. The case is now
        stated in the specification and the interface document. The new test
        passed on the design as it stood.
-     - bench run ``test=lock_collision`` (set, hold and clear one clock
-       before, on and after that tick; the run fails unless the update meets
-       the tick in the model)
+     - bench run ``test=pause_lock`` (set, hold and clear one clock before,
+       on and after that tick; the run fails unless the update meets the
+       tick in the model)

@@ -1588,6 +1588,8 @@ module hrm_tb;
       write_register(REFRESH, 0);
       empty_pairs();
       wait_cycles(60);
+
+      updates_on_lock_end();
     endtask
 
     // the vector that a port last sent must reach a value within a number of clocks
@@ -1658,13 +1660,13 @@ module hrm_tb;
       end
     endtask
 
-    // test: an update in stage P on the tick that ends a lock
+    // an update in stage P on the tick that ends a lock
 
     // A pair is paused, and a clear while it is locked leaves a resume pending. A third update reaches stage P
     // one clock before, on, or one clock after the tick that ends the lock. A set replaces the pending resume,
     // so the pair stays paused. A hold keeps the pending resume and a clear renews it, so the pair resumes on
     // that tick. The run fails unless every update at offset 0 met the lock's last tick in the model.
-    task test_lock_collision();
+    task updates_on_lock_end();
       int port;
       int pair;
       int bytes;
@@ -1687,6 +1689,7 @@ module hrm_tb;
             pair = pair_of(p, port, (p + variant) % 8);
             // set, hold and clear: at or above the limit, between the XON level and the limit, at or below it
             bytes = variant == 0 ? 10000 : (variant == 1 ? 7000 : 3000);
+            write_register(index_address(pair), 0);
             push(p, 0, port, pair % 8, 10000);
             drain(2);
             expect_pause_bit(pair, 1, 30, "case 3: pause");
@@ -2582,7 +2585,6 @@ module hrm_tb;
         "random": test_random();
         "full_range": test_full_range();
         "headroom_port": test_headroom_port();
-        "lock_collision": test_lock_collision();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
       drain(20);
