@@ -195,6 +195,8 @@ ci: function ci-flow test-checks check-views scan-sim check-routed equivalence e
 	@echo "ci: passed"
 
 # the whole sign-off from a clean checkout, with the project's own checks
+# SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 signoff: image check-views scan-sim fourstate check-routed check-withdrawn
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
