@@ -1590,6 +1590,7 @@ module hrm_tb;
       wait_cycles(60);
 
       updates_on_lock_end();
+      pauses_held_past_lock();
     endtask
 
     // the vector that a port last sent must reach a value within a number of clocks
@@ -1658,6 +1659,27 @@ module hrm_tb;
         empty_pairs();
         expect_port_vector(port_index, 8'h00, bound, "case 1: resume of priority 0 once empty");
       end
+    endtask
+
+    // Every pair takes a few bytes of shared usage and is then paused by an enqueue that the shared check
+    // refuses, with no headroom. No later update reaches the pairs, so every port must still send all eight
+    // priorities paused after several lock periods.
+    task pauses_held_past_lock();
+      set_pools(1 << 20, 0, 1 << 21, 1 << 21, 1 << 21, 1 << 21);
+      set_profile(0, 0, 0, 0);
+      set_profile(1, 0, 0, 0);
+      set_headroom_range(0, 63, 0, 0);
+      set_lock(1, 15);
+      for (int round = 0; round < 2; round++)
+        for (int pair = 0; pair < 128; pair++)
+          for (int p = 0; p < 4; p++)
+            push(p, 0, pair / 8, pair % 8, round == 0 ? 100 : 16383);
+      drain();
+      wait_cycles(6 * 16);
+      expect_sent(8'hFF, "pause held past the lock");
+      empty_pairs();
+      wait_cycles(3 * 16);
+      expect_sent(8'h00, "resume once empty");
     endtask
 
     // an update in stage P on the tick that ends a lock
