@@ -40,7 +40,7 @@ in the models. ``scan_en`` has no arcs, because mode ``func`` holds it low.
 Floorplan and pins
 ------------------
 
-The die is 111.024 by 166.320 um. Pins are on M4 at the west and east edges
+The die is 112.320 by 168.480 um. Pins are on M4 at the west and east edges
 and on M5 at the north and south edges.
 
 =====  =====  ====================================================================
@@ -69,8 +69,9 @@ between the clocks, so a larger difference at the pins can break setup or
 hold inside the block, where the timing models cannot show it. Chip timing
 must check it as a skew between the two pins, for the edges that coincide.
 
-The block balances both trees from the north pins. The port budgets count from
-the mean clock arrival at the block's registers, so the top sees the block's
+The block balances both trees from the north pins, with a mean insertion
+delay of 274 ps in the sign-off of run 07. The port budgets count from the
+mean clock arrival at the block's registers, so the top sees the block's
 insertion delay in the models' arcs.
 
 Resets
@@ -103,17 +104,19 @@ Scan
 
 In mode ``shift`` both clocks run at 10,000 ps and ``scan_en`` is high.
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 4 are on
-``clk`` and chains 5 to 7 on ``axi_clk``. ``SDFHx1`` has only an inverted
-output, so each chain inverts along its length, and the chain lengths and
-inversions are in build/flow/reports/scan_chains.rpt. ``scan_en`` must be low
+``clk`` and chains 5 to 7 on ``axi_clk``. Chains 0 to 4 hold 1,532 flip-flops
+each and chains 5 to 7 hold 1,132. ``SDFHx1`` has only an inverted output,
+so a chain may invert along its length. The order of each chain is in
+build/flow/reports/scan_chains.rpt. ``scan_en`` must be low
 in mode ``func``.
 
 Power
 -----
 
 The block's supply pins are its M9 straps, with the M8 straps below them,
-for ``VDD`` and ``VSS``. The block's own static drop is 2.2% of the supply
-with every M9 strap fed, against the specification's 3% for the chip. The
+for ``VDD`` and ``VSS``. The block's own static drop is 2.21% of the supply
+on the worst rail with every M9 strap fed (run 07), against the
+specification's 3% for the chip. The
 top's own drop adds to it, so the top has about 0.8% left between its bumps
 and the block's straps. The register files are counted at the
 specification's 1.5 mW each on top of their Liberty power.

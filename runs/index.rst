@@ -15,16 +15,27 @@ run  commit   stage reached       WNS        TNS   hold   overflow  DRC  cell ar
 03b  12577fc  sign-off            +25.4      0     +9.4             0    8,870 um2   58,826
 04   f530d25  sign-off            +16.0      0     +9.4   54        0    8,876 um2   58,809
 05   f530d25  sign-off, recorded  +16.0      0     +9.4   54        0    8,876 um2   58,809
+06   851c153  release, PASS       +16.0      0     +9.4   54        0    8,876 um2   58,809
+07   e079c81  release, PASS       +20.1      0     +8.4   1         0    9,085 um2   60,515
 ===  =======  ==================  =========  ====  =====  ========  ===  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
 third, at five. Cells are at synthesis for runs 01 and 03a, and placed cells
 otherwise. An empty cell was not recorded for that run.
 
+Runs 06 and 07 are whole sign-offs from a clean checkout with ``make
+signoff``. Run 07 printed SIGNOFF PASS on the layout that the later commits
+build.
+
 RTL freeze
 ----------
 
-The RTL was frozen after run 03b at commit 9fe52a1, with 51,568 cells at
-synthesis, ``PROFILES`` = 5, and the die of 111.024 by 166.320 um (core
-106.704 by 162.0 um) that the floorplan sized from that synthesis. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was first frozen after run 03b at commit 9fe52a1, with 51,568 cells
+at synthesis, ``PROFILES`` = 5, and the die of 111.024 by 166.320 um (core
+106.704 by 162.0 um) that the floorplan sized from that synthesis.
+
+The second review of the plan (findings S1 to S3) changed the RTL once more,
+at commit 474ba5d, for the headroom flag of finding S1. The RTL is frozen
+again there, with 52,362 cells at synthesis and a die of 112.320 by 168.480
+um (core 108.0 by 164.16 um). Later RTL changes need a reason from a report,
+a review or a failing test.
