@@ -329,13 +329,13 @@ level is cleared, so the core abandons it.
 Clocks and modes
 ----------------
 
-=========  ==========  ===========================================================
-clock      period      note
-=========  ==========  ===========================================================
-``clk``    1,176 ps    core, 850 MHz
-``axi_clk``  2,352 ps  divided from ``clk`` outside the block; its rising edges
-                       coincide with every second rising edge of ``clk``
-=========  ==========  ===========================================================
+===========  ==========  ===========================================================
+clock        period      note
+===========  ==========  ===========================================================
+``clk``      1,176 ps    core, 850 MHz
+``axi_clk``  2,352 ps    divided from ``clk`` outside the block; its rising edges
+                         coincide with every second rising edge of ``clk``
+===========  ==========  ===========================================================
 
 Paths between the clocks are timed as synchronous, with no synchroniser. The
 configuration registers are on ``axi_clk``, and the core reads them directly.

@@ -52,7 +52,8 @@ clock skew               31.4 ps
 clock slew (TT)          31.2 ps          60 ps
 port skew                17.2 ps          58.8 ps
 router violations        0                0
-DRC markers              0 (26,002 stock)
+DRC markers              0 (26,002
+                         stock)
 synthesized cells        51,568           150,000
 placed cells             58,826
 utilization              62.8%

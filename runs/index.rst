@@ -6,26 +6,27 @@ same number. Slack is at the slow corner for setup and at the fast corner for
 hold, in ps. Overflow is that of global routing's last iteration, DRC the
 router's and the deck's markers beyond a stock block's.
 
-===  =======  ==================  =========  ====  =====  ========  ===  ==========  ======
-run  commit   stage reached       WNS        TNS   hold   overflow  DRC  cell area   cells
-===  =======  ==================  =========  ====  =====  ========  ===  ==========  ======
-01   ee18f1c  synthesis                                                  7,407 um2   52,227
-02   ee18f1c  detailed placement  +30.3      0                           59.5% util  56,723
-03a  ee18f1c  sign-off            +10.6      0                     2136                 52,106
-03b  12577fc  sign-off            +25.4      0     +9.4             0    8,870 um2   58,826
-04   f530d25  sign-off            +16.0      0     +9.4   54        0    8,876 um2   58,809
-05   f530d25  sign-off, recorded  +16.0      0     +9.4   54        0    8,876 um2   58,809
-06   851c153  release, PASS       +16.0      0     +9.4   54        0    8,876 um2   58,809
-07   e079c81  release, PASS       +20.1      0     +8.4   1         0    9,085 um2   60,515
-===  =======  ==================  =========  ====  =====  ========  ===  ==========  ======
+===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
+run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   cells
+===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
+01   ee18f1c  synthesis                                             7,407 um2   52,227
+02   ee18f1c  detailed placement  +30.3  0                          59.5% util  56,723
+03a  ee18f1c  sign-off            +10.6  0                    2136              52,106
+03b  12577fc  sign-off            +25.4  0    +9.4            0     8,870 um2   58,826
+04   f530d25  sign-off            +16.0  0    +9.4  54        0     8,876 um2   58,809
+05   f530d25  sign-off, recorded  +16.0  0    +9.4  54        0     8,876 um2   58,809
+06   851c153  release, PASS       +16.0  0    +9.4  54        0     8,876 um2   58,809
+07   e079c81  release, PASS       +20.1  0    +8.4  1         0     9,085 um2   60,515
+08   b999487  release, PASS       +20.1  0    +8.4  1         0     9,085 um2   60,515
+===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
 third, at five. Cells are at synthesis for runs 01 and 03a, and placed cells
 otherwise. An empty cell was not recorded for that run.
 
-Runs 06 and 07 are whole sign-offs from a clean checkout with ``make
-signoff``. Run 07 printed SIGNOFF PASS on the layout that the later commits
-build.
+Runs 06, 07 and 08 are whole sign-offs from a clean checkout with ``make
+signoff``. Run 08 printed SIGNOFF PASS on the layout of run 07, with the
+figures compared against the record.
 
 RTL freeze
 ----------
