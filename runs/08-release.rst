@@ -15,5 +15,5 @@ same figures, and ``record`` compared them with runs/signoff.csv. The run took
     SIGNOFF PASS hrm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Mutants are 28 of 30 and 20 of 20 in control, with the two survivors argued
-in runs/07-release.rst. ``lock`` is not applicable in a clone outside the
+in the record of run 07. ``lock`` is not applicable in a clone outside the
 work tree; ``signoff lock`` in the work tree prints LOCK PASS.
