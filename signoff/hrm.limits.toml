@@ -59,3 +59,9 @@ min = 3.4
 figure = "bench_admit_latency_cycles"
 min = 7
 max = 7
+
+# outline at RTL freeze: 112.320 x 168.480 um, 1.5:1, sized for 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18900
+max = 18950
