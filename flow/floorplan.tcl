@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
-# area of the first synthesis
+# area of the netlist, for the log
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -22,22 +22,16 @@ foreach inst [$block getInsts] {
 }
 
 # die and core
-# stripes are whole row pairs and the core width is on both the site and the M5 pitch, which moves the utilization by under 1%
-set utilization 0.53
-set aspect 1.5
+# The outline is frozen with the RTL (commit 474ba5d) and is the budget of the top floorplan, so a new synthesis or an
+# ECO does not move it. The specification (Floorplan) derives it from that synthesis: 1.5:1 at 53% starting utilization,
+# four stripes of whole row pairs and a core width on both the site and the M5 pitch. The floorplan check compares the
+# starting utilization of the netlist as built with 53%.
 set margin 2.16
-set row_height 0.27
-set column 0.432
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {1.0 / $aspect}]
-set b [expr {-2.0 * $margin * (1.0 + 1.0 / $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set stripe_height [snap [expr {($die_height - 2 * $margin) / 4.0}] [expr {2 * $row_height}]]
+set stripe_height 41.04
+set core_width 108.0
 set core_height [expr {4 * $stripe_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [snap [expr {$die_height / $aspect - 2 * $margin}] $column]
 set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set core_top [expr {$margin + $core_height}]
 
 initialize_floorplan -site asap7sc7p5t \

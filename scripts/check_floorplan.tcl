@@ -30,13 +30,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 
-# outline: 1.5 times as tall as wide, within 0.5%
+# outline: frozen with the RTL at 112.320 x 168.480 um, 1.5 times as tall as wide within 0.5%, and the core 2.16 um inside
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dy]) / [$die dx]}]
-verdict outline [expr {abs($aspect - 1.5) <= 0.0075}] [format "die %.3f x %.3f um, height over width %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == round(112.320 * $dbu) && [$die dy] == round(168.480 * $dbu)}]
+set inset [expr {round(2.16 * $dbu)}]
+set core_frozen [expr {[$core xMin] == $inset && [$core yMin] == $inset && [$core xMax] == [$die xMax] - $inset && [$core yMax] == [$die yMax] - $inset}]
+verdict outline [expr {$frozen && $core_frozen && abs($aspect - 1.5) <= 0.0075}] \
+    [format "die %.3f x %.3f um (frozen: 112.320 x 168.480), core %.3f x %.3f um at %.3f %.3f, height over width %.4f" \
+    [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] $aspect]
 
-# utilization of the first synthesis: its cells and the macros over the core, 53% within one point
+# starting utilization of the netlist as built: its cells and the macros over the frozen core, 53% within one point; further
+# off, the synthesis no longer fits the outline that the specification derived from the frozen RTL
 set netlist_cells {}
 set channel [open $::env(NETLIST)]
 while {[gets $channel line] >= 0} {
@@ -54,7 +60,7 @@ dict for {name count} $netlist_cells {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-verdict utilization [expr {abs($utilization - 53.0) <= 1.0}] [format "%.2f%% (%.1f um2 of cells and macros at synthesis, core %.1f um2)" $utilization $cell_area $core_area]
+verdict utilization [expr {abs($utilization - 53.0) <= 1.0}] [format "starting utilization %.2f%% against 53%% (%.1f um2 of cells and macros in the netlist as built, frozen core %.1f um2)" $utilization $cell_area $core_area]
 
 # register files: one pipeline a stripe, pipeline 0 at the north; bank 0 mirrored west of bank 1, both at the stripe's centre,
 # with at least 15 um of rows between their halos
