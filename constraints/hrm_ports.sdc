@@ -42,8 +42,14 @@ set_input_delay {*}$axi_edge -min 0 [get_ports axi_rst_n]
 
 # scan ports
 # both clocks run alike while the chains shift, so every scan port is timed against clk
-# scan_en has a budget although both modes hold it, so that it stays timed in a session that lifts the case analysis
-set_input_delay {*}$core_edge -max 500 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
+# scan_en takes the budget of mode shift, which times it. Mode func holds it low, and the flow, which lifts that case
+# analysis, times it against the core clock with the budget of the scan inputs.
+if {![info exists ::scan_en_budget]} {
+    set ::scan_en_budget 500
+}
+set_input_delay {*}$core_edge -max $::scan_en_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -max 500 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -40,6 +40,12 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# scan_en switches between the last shift and the capture cycle: half of the shift period is left outside the block
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
