@@ -100,7 +100,7 @@ image: gds
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEWS_WORK_DIR := $(FLOW_DIR)/views_work
 VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv _slow.lib _fast.lib _func.sdc _shift.sdc)
-SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc
+SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc constraints/hrm_shift_scan.sdc
 VIEWS_INPUTS := $(call ODB,8_route) $(RESULTS_DIR)/8_route.v $(RESULTS_DIR)/8_route.spef $(FLOW_TCL) flow/views.tcl
 VIEWS_PART = $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),$(3))" \
 	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl

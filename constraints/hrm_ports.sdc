@@ -42,14 +42,8 @@ set_input_delay {*}$axi_edge -min 0 [get_ports axi_rst_n]
 
 # scan ports
 # both clocks run alike while the chains shift, so every scan port is timed against clk
-# scan_en takes the budget of mode shift, which times it. Mode func holds it low, and the flow, which lifts that case
-# analysis, times it against the core clock with the budget of the scan inputs.
-if {![info exists ::scan_en_budget]} {
-    set ::scan_en_budget 500
-}
-set_input_delay {*}$core_edge -max $::scan_en_budget [get_ports scan_en]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-set_input_delay {*}$core_edge -max 500 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+# mode func holds scan_en low, mode shift gives it a budget of its own, and the flow, which leaves it free, times it here
+set_input_delay {*}$core_edge -max 500 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_edge -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -14,7 +14,5 @@ set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from axi_clk -to clk
 
 # scan enable
 # scan_en is free in this mode. It falls after the last shift cycle and rises after the capture cycle, so its tree to the
-# scan-enable pins of every scan flip-flop and clock gate is timed here at the shift clock, setup at the slow corner and
-# hold at the fast one, together with the functional paths of the capture cycle. Half of the shift period is left to the
-# test controller and the wiring outside the block; hrm_ports.sdc reads this budget.
-set ::scan_en_budget 5000
+# scan-enable pins of every scan flip-flop and clock gate is timed here, together with the functional paths of the
+# capture cycle. Its budget is in hrm_shift_scan.sdc, read after the ports.

@@ -15,7 +15,7 @@ sdc = ["constraints/hrm_func.sdc", "constraints/hrm_ports.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/hrm_shift.sdc", "constraints/hrm_ports.sdc"]
+sdc = ["constraints/hrm_shift.sdc", "constraints/hrm_ports.sdc", "constraints/hrm_shift_scan.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
