@@ -156,6 +156,14 @@ test-checks: route views
 	@CHECK_DB=$(BAD_DIR)/bank0_unmirrored.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_floorplan.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL pipe0 orientation' $(BAD_DIR)/check_floorplan.log \
 		|| { echo "check_floorplan did not fail on bank 0 unmirrored"; exit 1; }
+	@sed -f tests/cases/floorplan_die_widened.sed $(RESULTS_DIR)/5_place.def > $(BAD_DIR)/die_widened.def
+	@CHECK_DB=$(BAD_DIR)/die_widened.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_outline.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL outline' $(BAD_DIR)/check_outline.log \
+		|| { echo "check_floorplan did not fail on a die wider than the frozen outline"; exit 1; }
+	@sed -f tests/cases/floorplan_netlist_grown.sed $(NETLIST) > $(BAD_DIR)/netlist_grown.v
+	@NETLIST=$(BAD_DIR)/netlist_grown.v CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_utilization.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL utilization' $(BAD_DIR)/check_utilization.log \
+		|| { echo "check_floorplan did not fail on a netlist grown by two register files"; exit 1; }
 	@CHECK_FILES=tests/cases/withdrawn_register_file.v $(PNR_CMD) scripts/check_withdrawn.tcl > $(BAD_DIR)/check_withdrawn.log 2>&1; \
 		test $$? -ne 0 && grep -q 'fakeregfile_128x64 is used' $(BAD_DIR)/check_withdrawn.log \
 		|| { echo "check_withdrawn did not fail on the withdrawn register file"; exit 1; }
