@@ -344,8 +344,12 @@ the two clocks may be up to 25 ps apart at the block's pins, in either
 direction and at every corner. The constraints add that skew to the
 uncertainty of every path between the clocks (60 ps for setup, 33 ps for
 hold), and chip integration must keep the two pins within it.
-In mode ``shift`` both clocks run at 10,000 ps and ``scan_en`` is high. Every
-flip-flop is a scan flip-flop on one of eight chains of one clock each.
+In mode ``shift`` both clocks run at 10,000 ps. Every flip-flop is a scan
+flip-flop on one of eight chains of one clock each. ``scan_en`` is high while
+the chains shift and low in the capture cycle. Mode ``func`` holds it low,
+and mode ``shift`` leaves it free, so that its switch at the scan-enable pins
+of every scan flip-flop and clock gate is timed there, setup at SS and hold
+at FF, together with the capture paths.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind a wrapper, test enable on
 ``scan_en``) sit on the pipeline data registers (enabled by valid), the
@@ -361,8 +365,11 @@ Timing budgets
 
 Port budgets count from the mean clock arrival in mode ``func``: 530 ps on
 update inputs, 470 ps on admits, 640 ps on pauses and 1,180 ps each way on AXI
-against ``axi_clk``. Setup is judged at SS, 0.63 V, 100 C with 5% OCV and
-35 ps uncertainty, hold at FF as well with 8 ps.
+against ``axi_clk``. Scan inputs and outputs have 500 ps against ``clk``. In
+mode ``shift`` the ports keep these budgets against clocks of 10,000 ps,
+and ``scan_en`` has 5,000 ps, half of the shift period, for the test
+controller and the wiring outside the block. Setup is judged at SS, 0.63 V,
+100 C with 5% OCV and 35 ps uncertainty, hold at FF as well with 8 ps.
 
 Stage A is a one-clock loop from the W register through the forwarding
 multiplexer, the sums and the compares back to the W register. From the SRAM
@@ -381,24 +388,103 @@ limit, so the lookup state, profile table and shifter sit west of bank 0.
 Floorplan
 ---------
 
-Data flows west to east. The die is 1.5 times as tall as wide, sized for 53%
-utilisation from the first synthesis. The four pipelines are horizontal
-stripes of equal height, pipeline 0 at the north. In each stripe, from west to
-east, lie the input registers and stage L, bank 0 mirrored (MY) with its pins
-facing east, a channel of at least 15 um for stage A and the W and X
-registers, bank 1 unmirrored (R0) with its pins facing west into the same
-channel, then the pause state, lock and pause generators and the output
-registers at the east edge. The SRAMs sit at the vertical centre of their
-stripe. Every row segment beside a macro is at least 15 um long so that it
-gets taps. The pool totals adder sits at mid-height near the channels, and
-the AXI slave along the north edge.
+Data flows west to east. The four pipelines are horizontal stripes of equal
+height, pipeline 0 at the north. In each stripe, from west to east, lie the
+input registers and stage L, bank 0 mirrored (MY) with its pins facing east,
+the channel that holds stage A and the W and X registers, bank 1 unmirrored
+(R0) with its pins facing west into the same channel, then the pause state,
+lock and pause generators and the output registers at the east edge. The pool
+totals adder sits at mid-height near the channels, and the AXI slave along the
+north edge.
 
-Signals use M1 to M7. Pins are on M4 at the west and east edges and on M5 at
-the north and south edges. The grid is the M1 and M2 rails with a mesh on M8
-and M9, joined by via stacks, with M5 straps over each SRAM reaching its M4
-supply pins. The block's supply pins are its M9 straps. Static IR drop is held
-within 3% on each rail at 1.5 mW per SRAM. SLVT cells are at most 28% of all
-cells.
+The outline was derived once from the synthesis of the frozen RTL (commit
+474ba5d) and is frozen with it, because it is the budget of the top
+floorplan. Its cells take 7,439.2 um2 and the eight register files
+(8.36 by 28.00 um) 1,872.6 um2, 9,311.9 um2 in all. At 53% starting
+utilization the core needs 17,569.6 um2. The die is 1.5 times as tall as wide
+with a margin of 2.16 um (eight rows) around the core, which gives a die
+height of 167.74 um before rounding. The core height is rounded to four
+stripes of whole row pairs, and the core width to both the site (0.054 um)
+and the M5 pitch:
 
-The sizes measured at the first synthesis and the die derived from them are
-recorded in the run records.
+=====================  ======================================  ==============
+size                   derivation                              value
+=====================  ======================================  ==============
+stripe height          (167.74 - 4.32) / 4, in row pairs       41.04 um
+die height             4 x 41.04 + 2 x 2.16                    168.48 um
+core width             168.48 / 1.5 - 4.32, on a 0.432 um      108.0 um
+                       grid
+die width              108.0 + 2 x 2.16                        112.32 um
+die area               limit 18,900 to 18,950 um2              18,923.7 um2
+starting utilization   9,311.9 / (108.0 x 164.16)              52.52%
+=====================  ======================================  ==============
+
+The floorplan check reports the starting utilization of the netlist as built
+and fails when it is more than one point from 53%, because the outline then
+no longer fits the synthesis.
+
+Stage A must stay within one clock, so the channel holds it next to the
+pins of both banks. Its 224 flip-flops per pipeline take 82 um2, and with
+the three sums, the compares and the forwarding multiplexer the cells beside
+the banks come to about 300 um2. A channel of 20 um leaves 17.84 um of rows
+between the halos, 500 um2 beside a bank's 28 um, so stage A fills it to
+about 60%, and every row segment beside a macro is longer than the 15 um
+that it needs to get taps. The register files are placed as follows:
+
+=====================  ======================================  ==============
+item                   derivation                              value
+=====================  ======================================  ==============
+logic width            108.0 - 2 x 8.36 - 20                   71.28 um
+bank 0, x              2.16 + 40% of the logic width, on the   30.672 um
+                       site grid
+bank 1, x              bank 0 + 8.36 + 20, on the site grid    59.022 um
+bank y                 stripe centre, on a 2.16 um grid (rows  8.64, 49.68,
+                       and M4 tracks), pipelines 3 to 0        90.72, 131.76 um
+halo                   20 sites by two rows                    1.08 by 0.54 um
+=====================  ======================================  ==============
+
+The logic outside the channel is split between the two sides about as their
+flip-flops are. West of bank 0 lie stage L, the lookup state and the profile
+table (636 flip-flops a pipeline), and east of bank 1 the pause state, the
+pause generator and the output registers (858), so the west side gets 40% of
+the logic width.
+
+Pins are on M4 at the west and east edges and on M5 at the north and south
+edges, each on the nearest track (0.048 um), spread evenly as below. Each
+pipeline's pins stay within its stripe, 2 um in from its ends.
+
+=====  ================================  =====  ==========  ==========
+side   pins                              count  span        pitch
+=====  ================================  =====  ==========  ==========
+west   updates of one pipeline           23     37.04 um    1.684 um
+east   admits and pauses of one          33     37.04 um    1.158 um
+       pipeline
+north  AXI write channels                60     50.0 um     0.847 um
+north  clocks and resets, at the centre  4      3.0 um      1.0 um
+north  AXI read channels                 54     50.0 um     0.943 um
+south  scan enable, inputs and outputs   17     108.0 um    6.75 um
+=====  ================================  =====  ==========  ==========
+
+Signals use M1 to M7. The grid is the M1 and M2 rails with a mesh on M8 and
+M9, joined by via stacks, with M5 straps over each SRAM reaching its M4
+supply pins. The block's supply pins are its M9 straps. Static IR drop is
+held within 3% (21 mV) on each rail at 1.5 mW per SRAM on top of the power
+in its Liberty, 6.2 mW in all at the workload. The straps are sized from the
+drop of a distributed load fed from its ends (I R L / 2 from one end,
+I r L^2 / 8 between two feeds), at about 0.34 ohm a square on M8 and
+0.46 on M5:
+
+=========  ==========  ===========  =====================================  ========
+layer      width       pitch        load and feed                          drop
+=========  ==========  ===========  =====================================  ========
+M1, M2     0.018 um    every row    0.45 uA per um of rail, a stack to M9   0.2 mV
+                                    every 10.8 um
+M9         1.6 um      10.8 um      fed by the top over its whole length   (top)
+M8         0.216 um    5.94 um a    1.9 mA of a register file on each       12 mV
+                       net          strap, fed from one end over 8.36 um
+M5         0.12 um     2.016 um     2.2 mA on each strap over 28 um, fed    1.4 mV
+           (SRAMs)                  every 5.94 um
+=========  ==========  ===========  =====================================  ========
+
+The register files therefore set the drop at about 14 mV (2.0%). SLVT cells are at most 28% of all cells. The
+measured sizes, utilization and drop are in the run records.
