@@ -96,18 +96,21 @@ image: gds
 		env IMAGE_GDS=$(GDS) IMAGE_OUT=$(IMAGE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
 
 # hand-off views of the routed block
-# each corner's timing model and each mode's constraints come from a session of their own
+# each mode and corner's timing model and each mode's constraints come from a session of their own
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEWS_WORK_DIR := $(FLOW_DIR)/views_work
-VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv _slow.lib _fast.lib _func.sdc _shift.sdc)
+MODELS := func_slow func_fast shift_slow shift_fast
+VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv $(MODELS:%=_%.lib) _func.sdc _shift.sdc)
 SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc constraints/hrm_shift_scan.sdc
 VIEWS_INPUTS := $(call ODB,8_route) $(RESULTS_DIR)/8_route.v $(RESULTS_DIR)/8_route.spef $(FLOW_TCL) flow/views.tcl
 VIEWS_PART = $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),$(3))" \
 	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl
 
 views: route
-	@$(call VIEWS_PART,slow,$(SDC_FILES),_slow.lib)
-	@$(call VIEWS_PART,fast,$(SDC_FILES),_fast.lib)
+	@$(call VIEWS_PART,func_slow,$(SDC_FILES),_func_slow.lib)
+	@$(call VIEWS_PART,func_fast,$(SDC_FILES),_func_fast.lib)
+	@$(call VIEWS_PART,shift_slow,$(SHIFT_SDC_FILES),_shift_slow.lib)
+	@$(call VIEWS_PART,shift_fast,$(SHIFT_SDC_FILES),_shift_fast.lib)
 	@$(call VIEWS_PART,func,$(SDC_FILES),_func.sdc)
 	@$(call VIEWS_PART,shift,$(SHIFT_SDC_FILES),_shift.sdc)
 	@$(call VIEWS_PART,common,,.lef .v .spef _pins.csv)

@@ -13,29 +13,40 @@ Views
 ``make views`` writes the views of the routed block into build/flow/views/,
 and ``make check-views`` checks that they agree with each other.
 
-==================  ============================================================
-file                content
-==================  ============================================================
-``hrm.gds``         layout, in build/flow/results/; the register files are
-                    empty cells
-``hrm.lef``         abstract: pins, M1 to M7 blocked over the whole block, the
-                    M8 and M9 supply straps as pins
-``hrm.v``           routed netlist without filler and tap cells
-``hrm.spef``        parasitics of the routed block
-``hrm_slow.lib``    timing model at SS, 0.63 V, 100 C, mode ``func``
-``hrm_fast.lib``    timing model at FF, mode ``func``
-``hrm_func.sdc``    constraints of mode ``func`` as resolved after the trees
-``hrm_shift.sdc``   constraints of mode ``shift`` as resolved after the trees
-``hrm_pins.csv``    pin order: name, direction, side, layer and centre
-==================  ============================================================
+======================  ========================================================
+file                    content
+======================  ========================================================
+``hrm.gds``             layout, in build/flow/results/; the register files are
+                        empty cells
+``hrm.lef``             abstract: pins, M1 to M7 blocked over the whole block,
+                        the M8 and M9 supply straps as pins
+``hrm.v``               routed netlist without filler and tap cells
+``hrm.spef``            parasitics of the routed block
+``hrm_func_slow.lib``   timing model of mode ``func`` at SS, 0.63 V, 100 C
+``hrm_func_fast.lib``   timing model of mode ``func`` at FF, 0.77 V, 0 C
+``hrm_shift_slow.lib``  timing model of mode ``shift`` at SS
+``hrm_shift_fast.lib``  timing model of mode ``shift`` at FF
+``hrm_func.sdc``        constraints of mode ``func`` as resolved after the trees
+``hrm_shift.sdc``       constraints of mode ``shift`` as resolved after the
+                        trees
+``hrm_pins.csv``        pin order: name, direction, side, layer and centre
+======================  ========================================================
 
-Each timing model is written in a session that loads only its own corner's
-libraries, so that the fast model cannot carry slow clock-to-output delays.
-The models are written from the constraints without their driving cells. The
-setup and hold arcs include the block's 5% derates, but the clock-to-output
-arcs are nominal, so the top must derate the block's instances as it derates
-its own cells. The register files' extra 5% for their typical-only view is not
-in the models. ``scan_en`` has no arcs, because mode ``func`` holds it low.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session of its own, which loads only the
+libraries of its corner and the constraints of its mode, so that the fast
+model cannot carry slow clock-to-output delays. The constraints are read
+without their driving cells, so every arc starts from an ideal transition at
+the clock and input ports. The mode ``func`` models have no arcs on ``scan_en``,
+because that mode holds it low. The mode ``shift`` models time every port at
+the shift clock, with the scan budgets of section Scan.
+
+The setup and hold arcs include the block's 5% derates, but the
+clock-to-output arcs are nominal, so the top must derate the block's instances
+as it derates its own cells. The register files' extra 5% for their
+typical-only view is not in the models.
 
 Floorplan and pins
 ------------------
@@ -102,13 +113,33 @@ or later.
 Scan
 ----
 
-In mode ``shift`` both clocks run at 10,000 ps and ``scan_en`` is high.
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 4 are on
-``clk`` and chains 5 to 7 on ``axi_clk``. Chains 0 to 4 hold 1,532 flip-flops
-each and chains 5 to 7 hold 1,132. ``SDFHx1`` has only an inverted output,
-so a chain may invert along its length. The order of each chain is in
-build/flow/reports/scan_chains.rpt. ``scan_en`` must be low
-in mode ``func``.
+In mode ``shift`` both clocks run at 10,000 ps. ``scan_en`` is high while the
+chains shift and low in the capture cycle, and it must be low in mode
+``func``. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
+``SDFHx1`` has only an inverted output, so a chain may invert along its
+length. The lengths below are those of build/flow/reports/scan_chains.rpt,
+which also gives the order of each chain.
+
+========  ===========  =============
+chains    clock        flip-flops
+========  ===========  =============
+0 to 4    ``clk``      1,532 each
+5 to 7    ``axi_clk``  1,132 each
+========  ===========  =============
+
+In the mode ``shift`` models, the arcs of ``scan_in[i]`` and ``scan_out[i]``
+are related to the clock of chain i, and ``scan_en`` has setup and hold arcs
+to both clocks. The constraints time every scan port against ``clk``, with
+these budgets outside the block:
+
+==================  ==================================================
+ports               budget outside the block, mode ``shift``
+==================  ==================================================
+``scan_in*``        input arrives at most 500 ps after the edge
+``scan_out*``       output needed at most 500 ps after the edge
+``scan_en``         5,000 ps, half of the shift period, for the test
+                    controller and the wiring outside the block
+==================  ==================================================
 
 Power
 -----

@@ -5,11 +5,11 @@ set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK_DIR)
 file mkdir $views $work
 
-if {$part in {slow fast}} {
-    # timing model of one corner
+if {[regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
+    # timing model of one mode and corner
     # each corner gets a session with its own libraries alone, so that no slow clock-to-output can reach the fast
     # model, where it would hide hold misses at the top
-    read_corner [dict get {slow SS fast FF} $part]
+    read_corner [dict get {slow SS fast FF} $corner]
     read_db $results/8_route.odb
     read_spef $results/8_route.spef
 
@@ -20,7 +20,7 @@ if {$part in {slow fast}} {
         set channel [open $sdc]
         set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell\s}]
         close $channel
-        set copy $work/[file rootname [file tail $sdc]]_model.sdc
+        set copy $work/${part}_[file rootname [file tail $sdc]].sdc
         set channel [open $copy w]
         puts $channel [join $lines \n]
         close $channel
@@ -140,5 +140,5 @@ if {$part in {slow fast}} {
     file copy -force $results/8_route.spef $views/$design.spef
 
 } else {
-    error "views: unknown part $part, one of slow, fast, func, shift, common"
+    error "views: unknown part $part, one of MODE_CORNER, func, shift, common"
 }

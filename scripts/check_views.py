@@ -7,6 +7,7 @@ from pathlib import Path
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
+MODELS = tuple(f"{mode}_{corner}" for mode in MODES for corner in CORNERS)
 CLOCKS = ("clk", "axi_clk")
 COLUMNS = ["pin", "direction", "side", "layer", "x_um", "y_um"]
 SIDES = ("west", "east", "north", "south")
@@ -371,7 +372,7 @@ def main():
     views, top = arguments.views, arguments.top
 
     files = [f"{top}.lef", f"{top}.v", f"{top}.spef", f"{top}_pins.csv"]
-    files += [f"{top}_{corner}.lib" for corner in CORNERS] + [f"{top}_{mode}.sdc" for mode in MODES]
+    files += [f"{top}_{model}.lib" for model in MODELS] + [f"{top}_{mode}.sdc" for mode in MODES]
     missing = [name for name in files if not (views / name).is_file() or (views / name).stat().st_size == 0]
     for name in missing:
         print(f"FAIL missing: {views / name}")
@@ -381,7 +382,7 @@ def main():
     failures = []
     readers = [(f"{top}.v", lambda path: netlist_ports(path, top)),
                (f"{top}.lef", lambda path: lef_pins(path, top, failures))]
-    readers += [(f"{top}_{corner}.lib", lambda path: liberty_pins(path, top, failures)) for corner in CORNERS]
+    readers += [(f"{top}_{model}.lib", lambda path: liberty_pins(path, top, failures)) for model in MODELS]
     found = {}
     for name, reader in readers:
         try:
@@ -410,7 +411,8 @@ def main():
         print(failure)
     if failures:
         sys.exit(1)
-    print(f"check_views: {len(reference)} pins agree in the abstract, both timing models, the netlist and the pin list")
+    print(f"check_views: {len(reference)} pins agree in the abstract, the {len(MODELS)} timing models, the netlist"
+          " and the pin list")
     print("check_views: passed")
 
 
