@@ -96,27 +96,35 @@ image: gds
 		env IMAGE_GDS=$(GDS) IMAGE_OUT=$(IMAGE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
 
 # hand-off views of the routed block
-# each mode and corner's timing model and each mode's constraints come from a session of their own
+# each mode and corner's timing model, the block's own timing of the arcs that the check compares with it, and each
+# mode's constraints come from a session of their own
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEWS_WORK_DIR := $(FLOW_DIR)/views_work
+VIEWS_TIMING_DIR := $(REPORTS_DIR)/views
 MODELS := func_slow func_fast shift_slow shift_fast
 VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv $(MODELS:%=_%.lib) _func.sdc _shift.sdc)
 SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc constraints/hrm_shift_scan.sdc
 VIEWS_INPUTS := $(call ODB,8_route) $(RESULTS_DIR)/8_route.v $(RESULTS_DIR)/8_route.spef $(FLOW_TCL) flow/views.tcl
-VIEWS_PART = $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),$(3))" \
-	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl
+VIEWS_PART = $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(3)" \
+	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) VIEWS_TIMING_DIR=$(VIEWS_TIMING_DIR) \
+	SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl
+VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)$(1)
 
 views: route
-	@$(call VIEWS_PART,func_slow,$(SDC_FILES),_func_slow.lib)
-	@$(call VIEWS_PART,func_fast,$(SDC_FILES),_func_fast.lib)
-	@$(call VIEWS_PART,shift_slow,$(SHIFT_SDC_FILES),_shift_slow.lib)
-	@$(call VIEWS_PART,shift_fast,$(SHIFT_SDC_FILES),_shift_fast.lib)
-	@$(call VIEWS_PART,func,$(SDC_FILES),_func.sdc)
-	@$(call VIEWS_PART,shift,$(SHIFT_SDC_FILES),_shift.sdc)
-	@$(call VIEWS_PART,common,,.lef .v .spef _pins.csv)
+	@$(call VIEWS_PART,func_slow,$(SDC_FILES),$(call VIEW,_func_slow.lib))
+	@$(call VIEWS_PART,func_fast,$(SDC_FILES),$(call VIEW,_func_fast.lib))
+	@$(call VIEWS_PART,shift_slow,$(SHIFT_SDC_FILES),$(call VIEW,_shift_slow.lib))
+	@$(call VIEWS_PART,shift_fast,$(SHIFT_SDC_FILES),$(call VIEW,_shift_fast.lib))
+	@$(call VIEWS_PART,timing_func_slow,$(SDC_FILES),$(VIEWS_TIMING_DIR)/func_slow.rpt)
+	@$(call VIEWS_PART,timing_func_fast,$(SDC_FILES),$(VIEWS_TIMING_DIR)/func_fast.rpt)
+	@$(call VIEWS_PART,timing_shift_slow,$(SHIFT_SDC_FILES),$(VIEWS_TIMING_DIR)/shift_slow.rpt)
+	@$(call VIEWS_PART,timing_shift_fast,$(SHIFT_SDC_FILES),$(VIEWS_TIMING_DIR)/shift_fast.rpt)
+	@$(call VIEWS_PART,func,$(SDC_FILES),$(call VIEW,_func.sdc))
+	@$(call VIEWS_PART,shift,$(SHIFT_SDC_FILES),$(call VIEW,_shift.sdc))
+	@$(call VIEWS_PART,common,,$(call VIEW,.lef) $(call VIEW,.v) $(call VIEW,.spef) $(call VIEW,_pins.csv))
 
 check-views: views
-	python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_NAME)
+	python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_NAME) --timing $(VIEWS_TIMING_DIR)
 
 # shift through every chain of the routed netlist
 SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
@@ -181,9 +189,15 @@ test-checks: route views
 	@rm -rf $(BAD_DIR)/views && mkdir -p $(BAD_DIR)/views
 	@for view in $(filter-out $(DESIGN_NAME).lef,$(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(BAD_DIR)/views/$$view; done
 	@sed -f tests/cases/views_lef_pin_dropped.sed $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(BAD_DIR)/views/$(DESIGN_NAME).lef
-	@python3 scripts/check_views.py $(BAD_DIR)/views --top $(DESIGN_NAME) > $(BAD_DIR)/check_views.log 2>&1; \
+	@python3 scripts/check_views.py $(BAD_DIR)/views --top $(DESIGN_NAME) --timing $(VIEWS_TIMING_DIR) > $(BAD_DIR)/check_views.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL pins: $(DESIGN_NAME).lef lacks' $(BAD_DIR)/check_views.log \
 		|| { echo "check_views did not fail on an abstract without adm0_valid"; exit 1; }
+	@rm -rf $(BAD_DIR)/models && mkdir -p $(BAD_DIR)/models
+	@for view in $(filter-out $(DESIGN_NAME)_func_slow.lib,$(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(BAD_DIR)/models/$$view; done
+	@sed -f tests/cases/views_model_arc_optimistic.sed $(VIEWS_DIR)/$(DESIGN_NAME)_func_slow.lib > $(BAD_DIR)/models/$(DESIGN_NAME)_func_slow.lib
+	@python3 scripts/check_views.py $(BAD_DIR)/models --top $(DESIGN_NAME) --timing $(VIEWS_TIMING_DIR) > $(BAD_DIR)/check_models.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL timing: $(DESIGN_NAME)_func_slow.lib adm0_admit rise from clk, late delay' $(BAD_DIR)/check_models.log \
+		|| { echo "check_views did not fail on a clock-to-output arc below the block's own timing"; exit 1; }
 	@echo "test-checks: each check failed on its bad input"
 
 # sign-off of the sources alone: lock, design, bench on the RTL, coverage and mutants

@@ -43,10 +43,58 @@ the clock and input ports. The mode ``func`` models have no arcs on ``scan_en``,
 because that mode holds it low. The mode ``shift`` models time every port at
 the shift clock, with the scan budgets of section Scan.
 
-The setup and hold arcs include the block's 5% derates, but the
-clock-to-output arcs are nominal, so the top must derate the block's instances
-as it derates its own cells. The register files' extra 5% for their
-typical-only view is not in the models.
+Every arc carries the block's derates. Late arcs are derated by 1.05 and
+early arcs by 0.95, and the register files' cell arcs by 1.10 and 0.90 where
+a path passes through one. The early clock-to-output arcs are the timing
+groups with an ``sdf_cond``. The timer derates the setup and hold arcs as it
+writes them, but leaves the clock-to-output and clock tree arcs nominal, so
+the views step corrects them in the same session:
+
+1. Every output is timed with the derates and again without them, for each
+   clock, edge and side.
+2. Each clock-to-output table is scaled by the cells' and nets' derate,
+   which is the smallest late ratio (1.05) or the largest early ratio (0.95)
+   of the two timings over all outputs.
+3. A constant is added to the table so that the arc equals the derated
+   arrival at the port, with an ideal clock transition and the 2 fF load of
+   section Port budgets.
+4. The clock tree arcs are scaled by the same two factors.
+
+The load and the clock transition act only on cells and nets, which is why
+the tables are scaled by their derate and never by a larger ratio. The
+constant holds whatever a path adds beyond that derate, which only a register
+file can bring. No output path of the present netlist passes through a
+register file, so the constant is below 0.001 ps for every output.
+
+Note that the timer adds the model pin's own capacitance to the load on the
+port, so the reference point of a clock-to-output table lies at 2 fF plus that
+capacitance. At that point the arcs differ from the block's own timing only
+by the timer's interpolation in its nominal tables. Over every output of the
+present layout, the late arcs lie 0.07 to 0.73 ps above the block's figures
+and the early arcs up to 0.53 ps below them, which is pessimistic in both
+cases.
+
+``make check-views`` compares arcs of each model with the block's timing of
+the same paths. A further session of the timer reports those paths for
+each mode and corner into build/flow/reports/views/, under the conditions
+that the models are written in. The clock uncertainty is left out on both
+sides, because the top applies its own. A model fails when it is optimistic
+by more than 1 ps:
+
+- a late clock-to-output delay or a setup time below the block's,
+- an early clock-to-output delay above the block's,
+- a hold time below the block's.
+
+=========  ===============  ===================================================
+mode       output arc       input arc
+=========  ===============  ===================================================
+``func``   ``adm0_admit``   ``upd0_valid``
+``shift``  ``scan_out[0]``  ``scan_en``, at the scan flip-flops and clock gates
+                            of both clocks
+=========  ===============  ===================================================
+
+Each arc is compared for both edges, late and early, in both models of its
+mode.
 
 Floorplan and pins
 ------------------

@@ -8,6 +8,7 @@ from pathlib import Path
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 MODELS = tuple(f"{mode}_{corner}" for mode in MODES for corner in CORNERS)
+TOLERANCE = 1.0
 CLOCKS = ("clk", "axi_clk")
 COLUMNS = ["pin", "direction", "side", "layer", "x_um", "y_um"]
 SIDES = ("west", "east", "north", "south")
@@ -229,8 +230,10 @@ def read_liberty_group(tokens, at, kind, arguments):
             if at < len(tokens) and tokens[at] == "{":
                 group, at = read_liberty_group(tokens, at + 1, name, words)
                 groups.append(group)
-            elif at < len(tokens) and tokens[at] == ";":
-                at += 1
+            else:
+                attributes[name] = words
+                if at < len(tokens) and tokens[at] == ";":
+                    at += 1
         else:
             raise Unparsed(f"unexpected {tokens[at + 1]} after {name}")
 
@@ -245,12 +248,15 @@ def read_liberty(path):
     return library
 
 
-def liberty_pins(path, top, failures):
+def liberty_cell(path, top):
     library = read_liberty(path)
     cells = [group for group in library[3] if group[0] == "cell" and group[1] == [top]]
     if len(cells) != 1:
         raise Unparsed(f"has {len(cells)} cells named {top}, one expected")
-    cell = cells[0]
+    return library, cells[0]
+
+
+def liberty_pins(path, library, cell, failures):
     types = {group[1][0]: group[2] for group in library[3] + cell[3] if group[0] == "type"}
     pins = {}
     clocks = set()
@@ -352,6 +358,232 @@ def small_views(views, top, failures):
         failures.append(f"FAIL parasitics: {path.name} is no SPEF of {top}")
 
 
+# timing of the models against the block
+
+def numbers(words):
+    try:
+        return [float(value) for word in words for value in word.replace(",", " ").split()]
+    except ValueError:
+        raise Unparsed(f"has a table entry that is no number: {' '.join(words)[:40]}")
+
+
+def cell_pins(cell):
+    for group in cell[3]:
+        if group[0] == "pin":
+            yield group
+        elif group[0] == "bus":
+            yield from (member for member in group[3] if member[0] == "pin")
+
+
+def interpolate(point, axis, values):
+    if len(axis) == 1:
+        return values[0]
+    at = 1
+    while at < len(axis) - 1 and point > axis[at]:
+        at += 1
+    low, high = axis[at - 1], axis[at]
+    return values[at - 1] + (point - low) * (values[at] - values[at - 1]) / (high - low)
+
+
+# the table's value at the named variables, extrapolated linearly beyond its indices as a timer does
+def lookup(library, table, point):
+    kind, arguments, attributes, _ = table
+    if "values" not in attributes:
+        raise Unparsed(f"table {kind} has no values")
+    values = numbers(attributes["values"])
+    if arguments == ["scalar"]:
+        return values[0]
+    templates = [group[2] for group in library[3] if group[0] == "lu_table_template" and group[1] == arguments]
+    if len(templates) != 1:
+        raise Unparsed(f"table {kind} uses the unknown template {' '.join(arguments)}")
+    axes = []
+    for number in ("1", "2", "3"):
+        variable = templates[0].get(f"variable_{number}")
+        if variable is None:
+            break
+        if variable not in point:
+            raise Unparsed(f"table {kind} depends on {variable}")
+        index = attributes.get(f"index_{number}", templates[0].get(f"index_{number}"))
+        if not isinstance(index, list):
+            raise Unparsed(f"table {kind} has no index_{number}")
+        axes.append((point[variable], numbers(index)))
+    if len(axes) == 1 and len(values) == len(axes[0][1]):
+        return interpolate(axes[0][0], axes[0][1], values)
+    if len(axes) == 2 and len(values) == len(axes[0][1]) * len(axes[1][1]):
+        width = len(axes[1][1])
+        column = [interpolate(axes[1][0], axes[1][1], values[row * width:(row + 1) * width])
+                  for row in range(len(axes[0][1]))]
+        return interpolate(axes[0][0], axes[0][1], column)
+    raise Unparsed(f"table {kind} has {len(values)} values for its indices")
+
+
+REPORT_LINE = re.compile(r"^\s*((?:-?\d+\.\d+\s+)*)(?:([v^])\s+)?([A-Za-z_\\].*?)\s*$")
+
+
+# one path of report_checks -format full_clock_expanded -fields slew: its header and its lines as
+# (numbers, edge, description), split at the data arrival time
+def report_path(block):
+    header = {}
+    for field in ("Startpoint", "Endpoint"):
+        match = re.search(rf"^{field}: (\S+)\s+\(([^)]*)\)", block, re.M)
+        if not match:
+            raise Unparsed(f"has a path without a readable {field.lower()}")
+        header[field] = match.groups()
+    match = re.search(r"^Path Type: (max|min)$", block, re.M)
+    if not match:
+        raise Unparsed(f"has a path to {header['Endpoint'][0]} without a path type")
+    side = match.group(1)
+    lines = block.split("\n")
+    rulers = [number for number, line in enumerate(lines) if re.fullmatch(r"-{20,}", line.strip())]
+    if not rulers:
+        raise Unparsed(f"has a path to {header['Endpoint'][0]} without a table")
+    entries = []
+    for line in lines[rulers[0] + 1:]:
+        if not line.strip() or re.fullmatch(r"-+", line.strip()):
+            continue
+        match = REPORT_LINE.match(line)
+        if not match:
+            raise Unparsed(f"has an unreadable line: {line.strip()}")
+        figures, edge, description = match.groups()
+        entries.append((numbers([figures]), edge, description))
+        if description.startswith("slack"):
+            break
+    descriptions = [entry[2] for entry in entries]
+    if "data arrival time" not in descriptions or "data required time" not in descriptions:
+        raise Unparsed(f"has a path to {header['Endpoint'][0]} without arrival and required times")
+    split = descriptions.index("data arrival time")
+    return header, side, entries[:split + 1], entries[split + 1:]
+
+
+def entry(entries, description, what):
+    found = [item for item in entries if item[2] == description]
+    if not found or not found[0][0]:
+        raise Unparsed(f"has no {what} in a path")
+    return found[0]
+
+
+def clock_of(entries):
+    match = re.fullmatch(r"clock (\S+) \(rise edge\)", entries[0][2]) if entries and entries[0][0] else None
+    if not match:
+        raise Unparsed("has a path that does not start at a rising clock edge")
+    ports = [item for item in entries if item[2].endswith(" (in)")]
+    if not ports or len(ports[0][0]) != 3:
+        raise Unparsed(f"has a path without the slew at the port of clock {match.group(1)}")
+    return ports[0][2][:-len(" (in)")], ports[0][0][0], entries[0][0][-1]
+
+
+# the block's own figure of each path, under the names of the model's arc
+def block_arcs(path):
+    arcs = []
+    blocks = [block for block in re.split(r"^(?=Startpoint: )", path.read_text(), flags=re.M) if block.strip()]
+    if not blocks:
+        raise Unparsed("holds no path")
+    for block in blocks:
+        header, side, launch, capture = report_path(block)
+        start, start_kind = header["Startpoint"]
+        end, end_kind = header["Endpoint"]
+        arrival = entry(launch, "data arrival time", "data arrival time")[0][-1]
+        if "output port" in end_kind:
+            clock, clock_slew, edge_time = clock_of(launch)
+            port = entry(launch, f"{end} (out)", f"port {end}")
+            arcs.append({"pin": end, "kind": "delay", "side": side, "edge": port[1], "clock": clock,
+                         "figure": arrival - edge_time, "input_net_transition": clock_slew})
+        elif "input port" in start_kind:
+            external = [number for number, item in enumerate(launch) if item[2] == "input external delay"]
+            if not external:
+                raise Unparsed(f"has no input external delay on the path from {start}")
+            port = entry(launch[external[0]:], f"{start} (in)", f"port {start}")
+            if len(port[0]) != 3:
+                raise Unparsed(f"has no slew at port {start}")
+            clock, clock_slew, edge_time = clock_of(capture)
+            required = entry(capture, "data required time", "data required time")[0][-1]
+            # the models leave the clock uncertainty to the top, which applies its own
+            uncertainty = [item[0][0] for item in capture if item[2] in ("clock uncertainty", "inter-clock uncertainty")
+                           and item[0]]
+            clock_side = required - edge_time - (uncertainty[0] if uncertainty else 0.0)
+            data_side = arrival - port[0][-1]
+            figure = data_side - clock_side if side == "max" else clock_side - data_side
+            arcs.append({"pin": start, "kind": "setup" if side == "max" else "hold", "side": side, "edge": port[1],
+                         "clock": clock, "figure": figure, "related_pin_transition": clock_slew,
+                         "constrained_pin_transition": port[0][0]})
+        else:
+            raise Unparsed(f"has a path from {start} to {end} that touches no port")
+    return arcs
+
+
+def port_loads(path):
+    loads = {}
+    pattern = r"^set_load\s+(?:-pin_load\s+)?(\S+)\s+\[get_ports (?:\{([^}]+)\}|([^\s\]]+))\]\s*$"
+    for value, braced, bare in re.findall(pattern, path.read_text(), re.M):
+        loads[braced or bare] = float(value)
+    return loads
+
+
+# an early delay is optimistic above the block's, every other figure below it
+def early_side(arc):
+    return arc["kind"] == "delay" and arc["side"] == "min"
+
+
+def model_value(library, cell, arc, loads):
+    pins = [pin for pin in cell_pins(cell) if pin[1] == [arc["pin"]]]
+    if len(pins) != 1:
+        raise Unparsed(f"has no pin {arc['pin']}")
+    _, _, attributes, groups = pins[0]
+    timing_type = {"delay": "rising_edge", "setup": "setup_rising", "hold": "hold_rising"}[arc["kind"]]
+    # the writer marks the early clock-to-output groups with an sdf_cond
+    found = [group for group in groups if group[0] == "timing" and group[2].get("related_pin") == arc["clock"]
+             and group[2].get("timing_type") == timing_type and ("sdf_cond" in group[2]) == early_side(arc)]
+    if len(found) != 1:
+        raise Unparsed(f"has {len(found)} {timing_type} arcs from {arc['clock']} to {arc['pin']}, one expected")
+    edge = "rise" if arc["edge"] == "^" else "fall"
+    table_name = f"cell_{edge}" if arc["kind"] == "delay" else f"{edge}_constraint"
+    tables = [group for group in found[0][3] if group[0] == table_name]
+    if len(tables) != 1:
+        raise Unparsed(f"has no {table_name} table from {arc['clock']} to {arc['pin']}")
+    variables = ("input_net_transition", "related_pin_transition", "constrained_pin_transition")
+    point = {name: arc[name] for name in variables if name in arc}
+    if arc["kind"] == "delay":
+        if arc["pin"] not in loads:
+            raise Unparsed(f"gives no set_load for {arc['pin']}")
+        # the timer adds the model pin's own capacitance to the load on the port
+        point["total_output_net_capacitance"] = loads[arc["pin"]] + float(attributes.get("capacitance", "0"))
+    return lookup(library, tables[0], point)
+
+
+def timing_models(views, top, timing, models, failures):
+    for model in MODELS:
+        name = f"{top}_{model}.lib"
+        report = timing / f"{model}.rpt"
+        if name not in models:
+            continue
+        library, cell = models[name]
+        try:
+            if library[2].get("time_unit") != "1ps" or library[2].get("capacitive_load_unit") != ["1", "fF"]:
+                raise Unparsed("does not count in ps and fF")
+            loads = port_loads(views / f"{top}_{model.split('_')[0]}.sdc")
+            if not report.is_file():
+                raise Unparsed(f"has no report {report} of the block's own timing")
+            arcs = block_arcs(report)
+            kinds = {arc["kind"] for arc in arcs}
+            if kinds != {"delay", "setup", "hold"}:
+                raise Unparsed(f"{report.name} lacks {' and '.join(sorted({'delay', 'setup', 'hold'} - kinds))} paths")
+            for arc in arcs:
+                value = model_value(library, cell, arc, loads)
+                label = {"delay": f"{'late' if arc['side'] == 'max' else 'early'} delay",
+                         "setup": "setup", "hold": "hold"}[arc["kind"]]
+                edge = "rise" if arc["edge"] == "^" else "fall"
+                relation = "from" if arc["kind"] == "delay" else "against"
+                text = (f"{name} {arc['pin']} {edge} {relation} {arc['clock']}, {label} {value:.2f} ps,"
+                        f" block {arc['figure']:.2f} ps")
+                optimistic = value > arc["figure"] + TOLERANCE if early_side(arc) else value < arc["figure"] - TOLERANCE
+                if optimistic:
+                    failures.append(f"FAIL timing: {text}")
+                else:
+                    print(f"check_views: {text}")
+        except (Unparsed, ValueError, IndexError, KeyError) as error:
+            failures.append(f"FAIL unparsed: {name} against {report.name}: {error}")
+
+
 def compare(reference, name, pins, failures):
     missing = sorted(set(reference) - set(pins))
     extra = sorted(set(pins) - set(reference))
@@ -365,9 +597,11 @@ def compare(reference, name, pins, failures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks that the hand-off views of a block agree on its pins.")
+    parser = argparse.ArgumentParser(description="Checks that the hand-off views of a block agree on its pins, and "
+                                     "that its timing models are not optimistic against its own timing.")
     parser.add_argument("views", type=Path)
     parser.add_argument("--top", default="hrm")
+    parser.add_argument("--timing", type=Path, required=True, help="folder of the block's own timing reports")
     arguments = parser.parse_args()
     views, top = arguments.views, arguments.top
 
@@ -382,7 +616,13 @@ def main():
     failures = []
     readers = [(f"{top}.v", lambda path: netlist_ports(path, top)),
                (f"{top}.lef", lambda path: lef_pins(path, top, failures))]
-    readers += [(f"{top}_{model}.lib", lambda path: liberty_pins(path, top, failures)) for model in MODELS]
+    models = {}
+
+    def model_pins(path):
+        models[path.name] = liberty_cell(path, top)
+        return liberty_pins(path, *models[path.name], failures)
+
+    readers += [(f"{top}_{model}.lib", model_pins) for model in MODELS]
     found = {}
     for name, reader in readers:
         try:
@@ -398,6 +638,7 @@ def main():
     except Unparsed as error:
         failures.append(f"FAIL unparsed: {top}_pins.csv {error}")
     small_views(views, top, failures)
+    timing_models(views, top, arguments.timing, models, failures)
 
     reference = found.get(f"{top}.v")
     if reference is not None:
@@ -413,6 +654,7 @@ def main():
         sys.exit(1)
     print(f"check_views: {len(reference)} pins agree in the abstract, the {len(MODELS)} timing models, the netlist"
           " and the pin list")
+    print(f"check_views: no timing model is optimistic against the block's own timing by more than {TOLERANCE} ps")
     print("check_views: passed")
 
 
