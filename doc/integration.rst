@@ -129,7 +129,7 @@ hold inside the block, where the timing models cannot show it. Chip timing
 must check it as a skew between the two pins, for the edges that coincide.
 
 The block balances both trees from the north pins, with a mean insertion
-delay of 274 ps in the sign-off of run 07. The port budgets count from the
+delay of 274 ps in the sign-off of run 10. The port budgets count from the
 mean clock arrival at the block's registers, so the top sees the block's
 insertion delay in the models' arcs.
 
@@ -194,7 +194,7 @@ Power
 
 The block's supply pins are its M9 straps, with the M8 straps below them,
 for ``VDD`` and ``VSS``. The block's own static drop is 2.21% of the supply
-on the worst rail with every M9 strap fed (run 07), against the
+on the worst rail with every M9 strap fed (run 10), against the
 specification's 3% for the chip. The
 top's own drop adds to it, so the top has about 0.8% left between its bumps
 and the block's straps. The register files are counted at the

@@ -18,15 +18,20 @@ run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   
 06   851c153  release, PASS       +16.0  0    +9.4  54        0     8,876 um2   58,809
 07   e079c81  release, PASS       +20.1  0    +8.4  1         0     9,085 um2   60,515
 08   b999487  release, PASS       +20.1  0    +8.4  1         0     9,085 um2   60,515
+09   8d621a2  sign-off, record    +20.1  0    +8.4  1         0     9,085 um2   60,515
+10   faa7e1f  release 1.0, PASS   +20.1  0    +8.4  1         0     9,085 um2   60,515
 ===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
 third, at five. Cells are at synthesis for runs 01 and 03a, and placed cells
 otherwise. An empty cell was not recorded for that run.
 
-Runs 06, 07 and 08 are whole sign-offs from a clean checkout with ``make
+Runs 06 to 10 are whole sign-offs from a clean checkout with ``make
 signoff``. Run 08 printed SIGNOFF PASS on the layout of run 07, with the
-figures compared against the record.
+figures compared against the record. Run 09 built the same layout at the
+frozen outline, with ``scan_en`` timed in mode ``shift``, and failed only
+``record`` on the two figures that this moved. Run 10, on the commit that
+records them, printed SIGNOFF PASS and passed the release bars.
 
 RTL freeze
 ----------
@@ -38,5 +43,6 @@ at synthesis, ``PROFILES`` = 5, and the die of 111.024 by 166.320 um (core
 The second review of the plan (findings S1 to S3) changed the RTL once more,
 at commit 474ba5d, for the headroom flag of finding S1. The RTL is frozen
 again there, with 52,362 cells at synthesis and a die of 112.320 by 168.480
-um (core 108.0 by 164.16 um). Later RTL changes need a reason from a report,
-a review or a failing test.
+um (core 108.0 by 164.16 um). From commit 6566f6e the floorplan sets that
+outline instead of deriving it from each synthesis. Later RTL changes need a
+reason from a report, a review or a failing test.
