@@ -426,8 +426,9 @@ no longer fits the synthesis.
 Stage A must stay within one clock, so the channel holds it next to the
 pins of both banks. Its 224 flip-flops per pipeline take 82 um2, and with
 the three sums, the compares and the forwarding multiplexer the cells beside
-the banks come to about 300 um2. A channel of 20 um leaves 17.84 um of rows
-between the halos, 500 um2 beside a bank's 28 um, so stage A fills it to
+the banks come to about 300 um2. A channel of 20 um (19.99 um on the site
+grid) leaves 17.83 um of rows between the halos, 499 um2 beside a bank's
+28 um, so stage A fills it to
 about 60%, and every row segment beside a macro is longer than the 15 um
 that it needs to get taps. The register files are placed as follows:
 
