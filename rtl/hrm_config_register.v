@@ -1,5 +1,6 @@
 module hrm_config_register #(
-    parameter WIDTH = 26
+    parameter WIDTH = 26,
+    parameter [WIDTH-1:0] RESET = {WIDTH{1'b0}}
 ) (
     input axi_clk,
     input axi_rst_n,
@@ -30,7 +31,7 @@ module hrm_config_register #(
 
     always @(posedge gated_clk) begin
         if (!axi_rst_n)
-            value <= {WIDTH{1'b0}};
+            value <= RESET;
         else
             value <= next_value;
     end
