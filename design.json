@@ -69,7 +69,8 @@
    "+test=headroom_port",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=random +seed=3"
+   "+test=random +seed=3",
+   "+test=lossy_incast"
   ],
   "timescale": "1ns/1ps"
  },

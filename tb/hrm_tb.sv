@@ -126,6 +126,7 @@ module hrm_tb;
     localparam bit [15:0] REFRESH = 16'h001C;
     localparam bit [15:0] LOCK_TICKS = 16'h0020;
     localparam bit [15:0] LOCK_PERIOD = 16'h0024;
+    localparam bit [15:0] PFC_ENABLE = 16'h0030;
     localparam bit [15:0] TOTAL_SHARED = 16'h3120;
     localparam bit [15:0] TOTAL_BORROW = 16'h3124;
 
@@ -272,6 +273,12 @@ module hrm_tb;
     longint signed last_frame_cycle [64];
     longint unsigned last_reset_cycle;
     longint unsigned issue_enabled_cycle;
+
+    // flow control per priority: the register by cycle and the outcomes by pair
+    bit [7:0] pfc_history [16];
+    int pair_pools [512][2][4];
+    int pair_refusals [512][2];
+    bit xoff_seen [512];
 
     bit [15:0] small_registers [11] = '{CONTROL, SHARED_SIZE, RESERVE_SIZE, QUANTA, REFRESH, LOCK_TICKS, LOCK_PERIOD,
                                         16'h0040, 16'h0044, 16'h0048, 16'h004C};
@@ -768,6 +775,30 @@ module hrm_tb;
       end
     endfunction
 
+    // An enqueue is admitted to headroom only if its priority was lossless in the cycle it spent in stage A.
+    function void observe_flow_control(int p, update_t update, longint unsigned stage_a_cycle);
+      int pair;
+      bit lossless;
+      pair = pair_of(p, update.port, update.prio);
+      lossless = pfc_history[stage_a_cycle % 16][update.prio];
+      pair_pools[pair][update.is_release][bus.adm_pool[p]]++;
+      if (bus.adm_admit[p] !== 1'b1)
+        pair_refusals[pair][update.is_release]++;
+      if (!update.is_release && bus.adm_pool[p] === 2'd2 && !lossless)
+        bench_fail($sformatf("pipeline %0d admitted an enqueue of lossy priority %0d to headroom (port %0d)", p, update.prio, update.port));
+    endfunction
+
+    function void clear_flow_control_marks();
+      for (int i = 0; i < 512; i++) begin
+        xoff_seen[i] = 0;
+        for (int r = 0; r < 2; r++) begin
+          pair_refusals[i][r] = 0;
+          for (int q = 0; q < 4; q++)
+            pair_pools[i][r][q] = 0;
+        end
+      end
+    endfunction
+
     // what the DUT shows, for the figures and the directed checks
     function void observe_outputs();
       int port_index;
@@ -795,6 +826,7 @@ module hrm_tb;
           pair = pair_of(p, update.port, update.prio);
           if (!update.is_release && bus.adm_pool[p] === 2'd2 && first_headroom_cycle[pair] < 0)
             first_headroom_cycle[pair] = longint'(cycle);
+          observe_flow_control(p, update, cycle - latency + 2);
         end
         if (bus.pause_valid[p] === 1'b1) begin
           port_index = p * 16 + bus.pause_port[p];
@@ -803,6 +835,8 @@ module hrm_tb;
             refresh_frames++;
           for (int i = 0; i < 8; i++) begin
             pair = port_index * 8 + i;
+            if (bus.pause_xoff[p][i] === 1'b1)
+              xoff_seen[pair] = 1;
             if (bus.pause_xoff[p][i] != last_xoff[port_index][i]) begin
               // A frame leaves between 3 and 18 clocks after its change while the issue is enabled,
               // so two frames of a pair may be 15 clocks closer than the changes behind them.
@@ -1041,6 +1075,7 @@ module hrm_tb;
 
         if (!model.control)
           issue_enabled_cycle = cycle + 1;
+        pfc_history[cycle % 16] = model.pfc_enable;
         model.step(bus.rst_n, updates);
         if (model.failed)
           bench_fail(model.failure);
@@ -1659,6 +1694,106 @@ module hrm_tb;
         empty_pairs();
         expect_port_vector(port_index, 8'h00, bound, "case 1: resume of priority 0 once empty");
       end
+    endtask
+
+    // a register read whose data must equal a value
+    task expect_register(bit [15:0] addr, bit [31:0] expected, string what);
+      bit [31:0] data;
+      bit [1:0] resp;
+      axi_read(addr, data, resp);
+      if (resp !== OKAY || data !== expected)
+        bench_fail($sformatf("%s: read of %h gave %h resp %0d, expected %h", what, addr, data, resp, expected));
+    endtask
+
+    // test: lossy incast beside a lossless priority on one port
+
+    // Port 6 of pipeline 1 has 12,500 bytes of headroom, one round trip of a 100 Gb/s port. Priority 0 is lossy
+    // and priority 3 lossless. The incast of priority 0 fills its shared limit, and every enqueue past it must be
+    // dropped to pool 3, leaving the headroom empty and priority 0 never paused. Priority 3 then reaches its own
+    // limit, one packet in flight at a time. Its first headroom admission and the seven packets that follow it
+    // (8 x 1,500 bytes in all) must all be admitted to headroom, with every priority of the port but 0 paused by
+    // the headroom flag.
+    task test_lossy_incast();
+      localparam int PIPE = 1;
+      localparam int PORT = 6;
+      int port_index;
+      int lossy;
+      int lossless;
+      int bound;
+      int count;
+      bit [31:0] data;
+      bit [1:0] resp;
+      port_index = PIPE * 16 + PORT;
+      lossy = pair_of(PIPE, PORT, 0);
+      lossless = pair_of(PIPE, PORT, 3);
+      bound = 2 * 16 + 30;
+      set_pools(100000, 0, 1000000, 1000000, 1000000, 1000000);
+      set_profile(0, 4, 0, 3000);
+      write_register(headroom_address(port_index), 12500);
+      set_lock(1, 15);
+      write_register(QUANTA, 16'h0100);
+      write_register(PFC_ENABLE, 8'hFE);
+      write_register(CONTROL, 1);
+      clear_flow_control_marks();
+      clear_headroom_marks();
+
+      // priority 3 holds three packets, then priority 0 sends one packet every clock
+      for (int i = 0; i < 3; i++)
+        push(PIPE, 0, PORT, 3, 1500);
+      push_idle(PIPE, 4);
+      for (int i = 0; i < 40; i++)
+        push(PIPE, 0, PORT, 0, 1500);
+      drain();
+      if (pair_pools[lossy][0][1] == 0 || pair_pools[lossy][0][3] == 0)
+        bench_fail($sformatf("lossy incast: priority 0 had %0d shared admissions and %0d drops, expected both",
+                             pair_pools[lossy][0][1], pair_pools[lossy][0][3]));
+      if (pair_pools[lossy][0][2] != 0)
+        bench_fail($sformatf("lossy incast: priority 0 was admitted to headroom %0d times", pair_pools[lossy][0][2]));
+      if (pair_refusals[lossy][0] != pair_pools[lossy][0][3])
+        bench_fail($sformatf("lossy incast: priority 0 was refused %0d times with %0d in pool 3",
+                             pair_refusals[lossy][0], pair_pools[lossy][0][3]));
+      if (xoff_seen[lossy])
+        bench_fail("lossy incast: priority 0 was paused");
+      if (last_xoff[port_index] != 8'h00)
+        bench_fail($sformatf("lossy incast: port %0d sent %b with no lossless bytes in headroom", port_index, last_xoff[port_index]));
+      axi_read(usage_address(port_index), data, resp);
+      if (data != 0)
+        bench_fail($sformatf("lossy incast: port %0d holds %0d headroom bytes after the incast of priority 0, expected 0", port_index, data));
+
+      // priority 3 up to its first headroom admission, beside more of the incast
+      count = 0;
+      while (first_headroom_cycle[lossless] < 0 && count < 40) begin
+        push(PIPE, 0, PORT, 3, 1500);
+        push(PIPE, 0, PORT, 0, 1500);
+        drain(8);
+        count++;
+      end
+      if (first_headroom_cycle[lossless] < 0)
+        bench_fail($sformatf("lossy incast: priority 3 never reached headroom (%0d drops)", pair_pools[lossless][0][3]));
+
+      // the packets in flight behind it
+      for (int i = 0; i < 7; i++) begin
+        push(PIPE, 0, PORT, 3, 1500);
+        push(PIPE, 0, PORT, 0, 1500);
+      end
+      expect_port_vector(port_index, 8'hFE, bound, "lossy incast: pause of every lossless priority by the headroom flag");
+      drain();
+      if (pair_pools[lossless][0][3] != 0)
+        bench_fail($sformatf("lossy incast: priority 3 lost %0d packets in flight, its headroom was taken", pair_pools[lossless][0][3]));
+      if (pair_pools[lossless][0][2] != 8)
+        bench_fail($sformatf("lossy incast: priority 3 has %0d packets in headroom, expected 8", pair_pools[lossless][0][2]));
+      if (pair_pools[lossy][0][2] != 0 || xoff_seen[lossy])
+        bench_fail($sformatf("lossy incast: priority 0 took headroom %0d times, paused %0d", pair_pools[lossy][0][2], xoff_seen[lossy]));
+      if (last_xoff[port_index] != 8'hFE)
+        bench_fail($sformatf("lossy incast: port %0d last sent %b, expected 11111110", port_index, last_xoff[port_index]));
+      axi_read(usage_address(port_index), data, resp);
+      if (data != 8 * 1500)
+        bench_fail($sformatf("lossy incast: port %0d holds %0d headroom bytes, expected the 12000 of priority 3", port_index, data));
+
+      empty_pairs();
+      expect_port_vector(port_index, 8'h00, bound, "lossy incast: resume once the port is empty");
+      if (xoff_seen[lossy])
+        bench_fail("lossy incast: priority 0 was paused");
     endtask
 
     // Every pair takes a few bytes of shared usage and is then paused by an enqueue that the shared check
@@ -2542,6 +2677,9 @@ module hrm_tb;
       refresh_frames = 0;
       last_reset_cycle = 0;
       issue_enabled_cycle = 0;
+      for (int i = 0; i < 16; i++)
+        pfc_history[i] = 8'hFF;
+      clear_flow_control_marks();
       for (int i = 0; i < 4; i++) begin
         pool_count[i] = 0;
         generator_on[i] = 0;
@@ -2607,6 +2745,7 @@ module hrm_tb;
         "random": test_random();
         "full_range": test_full_range();
         "headroom_port": test_headroom_port();
+        "lossy_incast": test_lossy_incast();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
       drain(20);

@@ -50,7 +50,8 @@ fi
 # testbench on the RTL, or on a copy of it changed by a sed script
 if [ $# -eq 0 ]; then
     set -- "+test=workload" "+test=incast" "+test=pools" "+test=pause_lock" "+test=axi" "+test=core_reset" \
-        "+test=axi_reset" "+test=full_range" "+test=headroom_port" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
+        "+test=axi_reset" "+test=full_range" "+test=headroom_port" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" \
+        "+test=lossy_incast"
 fi
 rtl=rtl
 obj=$build/obj
