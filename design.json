@@ -70,7 +70,8 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3",
-   "+test=lossy_incast"
+   "+test=lossy_incast",
+   "+test=pfc_write"
   ],
   "timescale": "1ns/1ps"
  },

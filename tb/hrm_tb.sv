@@ -274,11 +274,18 @@ module hrm_tb;
     longint unsigned last_reset_cycle;
     longint unsigned issue_enabled_cycle;
 
-    // flow control per priority: the register by cycle and the outcomes by pair
+    // flow control per priority: the register by cycle, outcomes by pair and the writes that land
     bit [7:0] pfc_history [16];
     int pair_pools [512][2][4];
     int pair_refusals [512][2];
     bit xoff_seen [512];
+    int watch_pair;
+    bit watch_pools;
+    int watch_admits;
+    bit [3:0] watch_stages;
+    int pfc_commits;
+    longint unsigned pfc_commit_cycle;
+    bit pfc_commit_locked;
 
     bit [15:0] small_registers [11] = '{CONTROL, SHARED_SIZE, RESERVE_SIZE, QUANTA, REFRESH, LOCK_TICKS, LOCK_PERIOD,
                                         16'h0040, 16'h0044, 16'h0048, 16'h004C};
@@ -786,6 +793,31 @@ module hrm_tb;
         pair_refusals[pair][update.is_release]++;
       if (!update.is_release && bus.adm_pool[p] === 2'd2 && !lossless)
         bench_fail($sformatf("pipeline %0d admitted an enqueue of lossy priority %0d to headroom (port %0d)", p, update.prio, update.port));
+      if (watch_pools && pair == watch_pair && !update.is_release) begin
+        watch_admits++;
+        if (bus.adm_pool[p] !== (lossless ? 2'd2 : 2'd3))
+          bench_fail($sformatf("pair %0d enqueue got pool %0d, expected %0d from its bit in stage A (cycle %0d)", pair,
+                               bus.adm_pool[p], lossless ? 2 : 3, stage_a_cycle));
+      end
+    endfunction
+
+    // a write of PFC_ENABLE has landed: where the watched pair's updates are in the first cycle that sees it
+    function void note_pfc_commit();
+      int pipe;
+      slot_t entry;
+      pfc_commits++;
+      pfc_commit_cycle = cycle;
+      pfc_commit_locked = 0;
+      if (watch_pair < 0)
+        return;
+      pipe = watch_pair / 128;
+      // two ticks at least are left, so that the change cannot fall in the clocks before stage P sees the write
+      pfc_commit_locked = model.lock_count[watch_pair] >= 2;
+      for (int d = 1; d <= 4; d++) begin
+        entry = model.slot[pipe][d];
+        if (entry.update.valid && pair_of(pipe, entry.update.port, entry.update.prio) == watch_pair)
+          watch_stages[d - 1] = 1;
+      end
     endfunction
 
     function void clear_flow_control_marks();
@@ -1093,6 +1125,8 @@ module hrm_tb;
           axi_reset_edge();
         else if (axi_edge && commit_at_edge) begin
           model.write(commit_address, commit_data, commit_strobe);
+          if (commit_address == PFC_ENABLE)
+            note_pfc_commit();
           if (trace)
             $display("%0d write %h data %h strobe %b", cycle, commit_address, commit_data, commit_strobe);
         end
@@ -1696,6 +1730,10 @@ module hrm_tb;
       end
     endtask
 
+    function string frame_name(bit xoff);
+      return xoff ? "XOFF" : "XON";
+    endfunction
+
     // a register read whose data must equal a value
     task expect_register(bit [15:0] addr, bit [31:0] expected, string what);
       bit [31:0] data;
@@ -1794,6 +1832,199 @@ module hrm_tb;
       expect_port_vector(port_index, 8'h00, bound, "lossy incast: resume once the port is empty");
       if (xoff_seen[lossy])
         bench_fail("lossy incast: priority 0 was paused");
+    endtask
+
+    // test: PFC_ENABLE written under traffic, with each byte strobe and after each reset
+
+    // With no shared pool every enqueue of a byte or more is refused by the shared check, so the watched pair
+    // (pipeline 2, port 9, priority 4) takes headroom while its bit is set and is dropped while it is clear.
+    // Stage P sees the bit two clocks after stage A, and the pair is never locked for more than a clock, so
+    // each change of the bit moves the pair's pause frame exactly six clocks after the write lands.
+    task test_pfc_write();
+      localparam int PIPE = 2;
+      localparam int PORT = 9;
+      localparam int PRIO = 4;
+      localparam bit [7:0] CLEARED = 8'hFF & ~(8'h01 << PRIO);
+      int port_index;
+      int pair;
+      int commits;
+      int bound;
+      int releases;
+      int lossy;
+      int lossless;
+      bit [7:0] value;
+      longint unsigned landed;
+      bit [31:0] data;
+      bit [1:0] resp;
+      port_index = PIPE * 16 + PORT;
+      pair = pair_of(PIPE, PORT, PRIO);
+      bound = 5 * 16 + 20;
+      set_pools(0, 0, 100000, 100000, 100000, 100000);
+      set_profile(0, 7, 0, 0);
+      set_profile(1, 7, 3000, 1000);
+      for (int i = 0; i < 24; i++)
+        random_profile_index();
+      write_register(index_address(pair), 0);
+      set_headroom_range(0, 63, 5000, 20000);
+      write_register(headroom_address(port_index), 20'hF_FFFF);
+      set_lock(0, 0);
+      write_register(QUANTA, 16'h0C0C);
+      write_register(CONTROL, 1);
+      watch_pair = pair;
+      clear_flow_control_marks();
+
+      // the bit cleared and set again with one update of the pair every 1 to 4 clocks around the write
+      for (int p = 0; p < 4; p++)
+        if (p != PIPE)
+          generator_set(p, 600, 45, 16'hFFFF, 8'hFF, 64, 4000);
+      for (int round = 0; round < 8; round++) begin
+        value = round % 2 == 0 ? CLEARED : 8'hFF;
+        commits = pfc_commits;
+        watch_pools = 1;
+        for (int i = 0; i < 64; i++) begin
+          push(PIPE, 0, PORT, PRIO, 64 + i);
+          push_idle(PIPE, round / 2);
+        end
+        wait_cycles(10);
+        write_register(PFC_ENABLE, value);
+        wait_queues();
+        wait_cycles(12);
+        watch_pools = 0;
+        landed = pfc_commit_cycle;
+        if (pfc_commits != commits + 1)
+          bench_fail($sformatf("pfc write: %0d writes of PFC_ENABLE landed, expected one", pfc_commits - commits));
+        if (frame_change_cycle[pair] != landed + 6 || last_xoff[port_index][PRIO] != value[PRIO])
+          bench_fail($sformatf("pfc write: pair %0d last changed in cycle %0d to %s, expected %s in cycle %0d", pair,
+                               frame_change_cycle[pair], frame_name(last_xoff[port_index][PRIO]),
+                               frame_name(value[PRIO]), landed + 6));
+      end
+      if (watch_stages != 4'b1111)
+        bench_fail($sformatf("pfc write: the writes met updates of the pair only in stages %b (P W A L)", watch_stages));
+      if (watch_admits != 8 * 64)
+        bench_fail($sformatf("pfc write: %0d admits of the pair checked, expected %0d", watch_admits, 8 * 64));
+
+      // A paused and locked pair: the resume waits for the end of the lock, and so does the pause when the bit
+      // is set again during the next lock. The port holds the pair's headroom bytes throughout.
+      empty_pairs();
+      set_lock(3, 15);
+      expect_port_vector(port_index, 8'h00, bound, "pfc write: resume once empty");
+      for (int i = 0; i < 3; i++)
+        push(PIPE, 0, PORT, PRIO, 1500);
+      expect_pause_bit(pair, 1, 30, "pfc write: pause before the lock");
+      write_register(PFC_ENABLE, CLEARED);
+      landed = pfc_commit_cycle;
+      if (!pfc_commit_locked)
+        bench_fail("pfc write: the bit was cleared after the lock had ended");
+      expect_pause_bit(pair, 0, bound, "pfc write: resume at the end of the lock");
+      if (frame_change_cycle[pair] <= landed + 6)
+        bench_fail($sformatf("pfc write: locked pair %0d resumed in cycle %0d, before its lock ended", pair, frame_change_cycle[pair]));
+      write_register(PFC_ENABLE, 8'hFF);
+      landed = pfc_commit_cycle;
+      if (!pfc_commit_locked)
+        bench_fail("pfc write: the bit was set after the lock had ended");
+      expect_pause_bit(pair, 1, bound, "pfc write: pause at the end of the lock");
+      if (frame_change_cycle[pair] <= landed + 6)
+        bench_fail($sformatf("pfc write: locked pair %0d paused again in cycle %0d, before its lock ended", pair, frame_change_cycle[pair]));
+
+      // releases of a pair with headroom bytes and its bit clear take those bytes as before
+      write_register(PFC_ENABLE, CLEARED);
+      expect_pause_bit(pair, 0, bound, "pfc write: resume before the releases");
+      clear_flow_control_marks();
+      releases = 0;
+      while (pair_usage(pair) > 0) begin
+        push(PIPE, 1, PORT, PRIO, pair_usage(pair) > 1000 ? 1000 : int'(pair_usage(pair)));
+        drain(8);
+        releases++;
+      end
+      if (releases != 5 || pair_pools[pair][1][2] != releases || pair_refusals[pair][1] != 0)
+        bench_fail($sformatf("pfc write: %0d releases of pair %0d, %0d from headroom and %0d refused, expected 5 from headroom",
+                             releases, pair, pair_pools[pair][1][2], pair_refusals[pair][1]));
+      read_counter(pair);
+      axi_read(usage_address(port_index), data, resp);
+      if (data != 0)
+        bench_fail($sformatf("pfc write: port %0d holds %0d headroom bytes after the releases", port_index, data));
+      expect_port_vector(port_index, 8'h00, bound, "pfc write: resume of the port once its headroom is empty");
+      if (xoff_seen[pair])
+        bench_fail($sformatf("pfc write: pair %0d was paused while its bit was clear", pair));
+
+      // only byte strobe 0 writes the register, and bits 31:8 read as zero
+      axi_write(PFC_ENABLE, 32'hFFFF_FF5A, 4'hF);
+      expect_register(PFC_ENABLE, 32'h5A, "pfc write: all strobes");
+      axi_write(PFC_ENABLE, 32'h0000_00A5, 4'b1110);
+      expect_register(PFC_ENABLE, 32'h5A, "pfc write: strobe 0 off");
+      axi_write(PFC_ENABLE, 32'h1234_56C3, 4'b0001);
+      expect_register(PFC_ENABLE, 32'hC3, "pfc write: strobe 0 alone");
+
+      // A read, then a write, in the first AXI cycle after rst_n alone, which keeps the register. Enqueues of
+      // a lossy and a lossless priority follow the reset in its first clock.
+      lossy = pair_of(PIPE, 13, 7);
+      lossless = pair_of(PIPE, 13, 6);
+      write_register(index_address(lossy), 0);
+      write_register(index_address(lossless), 0);
+      write_register(PFC_ENABLE, 8'h7F);
+      for (int p = 0; p < 4; p++)
+        if (p != PIPE)
+          generator_set(p, 600, 45, 16'hFFFF, 8'hFF, 64, 4000);
+      for (int round = 0; round < 2; round++) begin
+        clear_flow_control_marks();
+        next_axi_cycle();
+        bus.rst_n = 0;
+        wait_cycles(2);
+        bus.rst_n = 1;
+        push(PIPE, 0, 13, 7, 1500);
+        push(PIPE, 0, 13, 6, 1500);
+        if (round == 0) begin
+          expect_register(PFC_ENABLE, 32'h7F, "pfc write: read right after rst_n");
+        end else begin
+          write_register(PFC_ENABLE, 8'h3F);
+          expect_register(PFC_ENABLE, 32'h3F, "pfc write: write right after rst_n");
+        end
+        drain();
+        if (pair_pools[lossy][0][3] != 1 || pair_pools[lossless][0][2] != 1)
+          bench_fail($sformatf("pfc write: after rst_n priority 7 had %0d drops and priority 6 %0d headroom admissions, expected 1 and 1",
+                               pair_pools[lossy][0][3], pair_pools[lossless][0][2]));
+        empty_pairs();
+        write_register(PFC_ENABLE, 8'h7F);
+        for (int p = 0; p < 4; p++)
+          if (p != PIPE)
+            generator_set(p, 600, 45, 16'hFFFF, 8'hFF, 64, 4000);
+      end
+
+      // a read, then a write, presented under axi_rst_n alone and taken in the first AXI cycle after it
+      for (int round = 0; round < 2; round++) begin
+        write_register(PFC_ENABLE, 8'h55);
+        next_axi_cycle();
+        bus.axi_rst_n = 0;
+        next_axi_cycle();
+        jobs_done = 0;
+        fork
+          begin
+            if (round == 0)
+              expect_register(PFC_ENABLE, 32'hFF, "pfc write: read right after axi_rst_n");
+            else
+              write_register(PFC_ENABLE, 8'h66);
+            jobs_done++;
+          end
+        join_none
+        next_axi_cycle();
+        bus.axi_rst_n = 1;
+        while (jobs_done < 1)
+          next_cycle();
+        if (round == 1)
+          expect_register(PFC_ENABLE, 32'h66, "pfc write: write right after axi_rst_n");
+      end
+
+      // a working configuration again, under the last value written
+      set_pools(200000, 30000, 50000, 50000, 50000, 50000);
+      set_profile(0, 6, 1000, 5000);
+      set_headroom_range(0, 63, 10000, 20000);
+      set_lock(1, 5);
+      write_register(CONTROL, 1);
+      for (int p = 0; p < 4; p++)
+        generator_set(p, 900, 40, 16'hFFFF, 8'hFF, 64, 9600);
+      wait_cycles(200);
+      empty_pairs();
+      watch_pair = -1;
     endtask
 
     // Every pair takes a few bytes of shared usage and is then paused by an enqueue that the shared check
@@ -2677,6 +2908,13 @@ module hrm_tb;
       refresh_frames = 0;
       last_reset_cycle = 0;
       issue_enabled_cycle = 0;
+      watch_pair = -1;
+      watch_pools = 0;
+      watch_admits = 0;
+      watch_stages = 0;
+      pfc_commits = 0;
+      pfc_commit_cycle = 0;
+      pfc_commit_locked = 0;
       for (int i = 0; i < 16; i++)
         pfc_history[i] = 8'hFF;
       clear_flow_control_marks();
@@ -2746,6 +2984,7 @@ module hrm_tb;
         "full_range": test_full_range();
         "headroom_port": test_headroom_port();
         "lossy_incast": test_lossy_incast();
+        "pfc_write": test_pfc_write();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
       drain(20);
