@@ -71,7 +71,8 @@
    "+test=random +seed=2",
    "+test=random +seed=3",
    "+test=lossy_incast",
-   "+test=pfc_write"
+   "+test=pfc_write",
+   "+test=pfc_mixed"
   ],
   "timescale": "1ns/1ps"
  },

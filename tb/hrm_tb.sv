@@ -286,6 +286,10 @@ module hrm_tb;
     int pfc_commits;
     longint unsigned pfc_commit_cycle;
     bit pfc_commit_locked;
+    bit mixed_counting;
+    bit busy_before [64];
+    int flag_rises [4];
+    longint unsigned held_changes [4];
 
     bit [15:0] small_registers [11] = '{CONTROL, SHARED_SIZE, RESERVE_SIZE, QUANTA, REFRESH, LOCK_TICKS, LOCK_PERIOD,
                                         16'h0040, 16'h0044, 16'h0048, 16'h004C};
@@ -820,6 +824,21 @@ module hrm_tb;
       end
     endfunction
 
+    // headroom flags that rise, and pairs whose change waits for the lock
+    function void count_flags_and_locks();
+      bit wanted;
+      for (int i = 0; i < 64; i++) begin
+        if (model.headroom_busy[i] && !busy_before[i])
+          flag_rises[i / 16]++;
+        busy_before[i] = model.headroom_busy[i];
+      end
+      for (int i = 0; i < 512; i++) begin
+        wanted = model.pfc_enable_p[i % 8] && (model.target[i] || model.headroom_busy[i / 8]);
+        if (model.lock_count[i] != 0 && model.pause_state[i] != wanted)
+          held_changes[i / 128]++;
+      end
+    endfunction
+
     function void clear_flow_control_marks();
       for (int i = 0; i < 512; i++) begin
         xoff_seen[i] = 0;
@@ -1111,6 +1130,8 @@ module hrm_tb;
         model.step(bus.rst_n, updates);
         if (model.failed)
           bench_fail(model.failure);
+        if (mixed_counting)
+          count_flags_and_locks();
 
         // counter words that a read served in this cycle would return
         if (read_window && !read_data_seen && model.kind(read_address) == REG_COUNTER_LOW) begin
@@ -2027,6 +2048,83 @@ module hrm_tb;
       watch_pair = -1;
     endtask
 
+    // test: lossy and lossless priorities mixed under incast on every pipeline
+
+    // Four ports of each pipeline take more than they release. Priorities 0 and 6 stay lossy throughout, and
+    // must never take headroom nor be paused. The bits of the others change between phases, so that headroom
+    // flags rise and fall, and changes wait for their locks, under several values of the register.
+    task test_pfc_mixed();
+      bit [7:0] phases [5] = '{8'h08, 8'h3E, 8'hA6, 8'h1C, 8'h9A};
+      bit done;
+      int pair;
+      int lossless_headroom [4];
+      int lossy_drops [4];
+      set_pools(150000, 20000, 30000, 30000, 30000, 30000);
+      set_profile(0, 6, 1000, 4000);
+      set_profile(1, 5, 0, 3000);
+      set_profile(2, 8, 2000, 12000);
+      for (int i = 0; i < 24; i++)
+        random_profile_index();
+      set_headroom_range(0, 63, 8000, 25000);
+      set_lock(2, 7);
+      write_register(QUANTA, 16'h3030);
+      write_register(REFRESH, 120);
+      write_register(PFC_ENABLE, phases[0]);
+      write_register(CONTROL, 1);
+      clear_flow_control_marks();
+      mixed_counting = 1;
+      for (int p = 0; p < 4; p++) begin
+        generator_set(p, 950, 40, 16'h1111 << p, 8'hFF, 500, 9600);
+        generator_edge[p] = 15;
+      end
+      for (int phase = 0; phase < 5; phase++) begin
+        if (phase > 0)
+          write_register(PFC_ENABLE, phases[phase]);
+        if (phase == 3)
+          set_lock(1, 3);
+        done = 0;
+        fork
+          begin
+            wait_cycles(500);
+            done = 1;
+          end
+          while (!done) begin
+            pair = random_below(RNG_TEST, 512);
+            case (random_below(RNG_TEST, 5))
+              0: read_register(usage_address(pair / 8));
+              1: read_register(PFC_ENABLE);
+              2: read_counter(pair);
+              3: read_register(pipe_shared_address(pair / 128));
+              default: read_register(ERRORS);
+            endcase
+            wait_cycles(random_range(RNG_TEST, 10, 40));
+          end
+        join
+      end
+      drain();
+      mixed_counting = 0;
+
+      for (int p = 0; p < 4; p++) begin
+        lossless_headroom[p] = 0;
+        lossy_drops[p] = 0;
+        for (int i = 0; i < 128; i++) begin
+          pair = p * 128 + i;
+          lossless_headroom[p] += pair_pools[pair][0][2];
+          if (i % 8 == 0 || i % 8 == 6) begin
+            lossy_drops[p] += pair_pools[pair][0][3];
+            if (pair_pools[pair][0][2] != 0 || xoff_seen[pair])
+              bench_fail($sformatf("pfc mixed: lossy pair %0d took headroom %0d times, paused %0d", pair,
+                                   pair_pools[pair][0][2], xoff_seen[pair]));
+          end
+        end
+        $display("pipeline %0d: %0d headroom admissions, %0d lossy drops, %0d headroom flags raised, %0d pair cycles held by a lock",
+                 p, lossless_headroom[p], lossy_drops[p], flag_rises[p], held_changes[p]);
+        if (lossless_headroom[p] == 0 || lossy_drops[p] == 0 || flag_rises[p] < 4 || held_changes[p] == 0)
+          bench_fail($sformatf("pfc mixed: pipeline %0d saw too few headroom admissions, lossy drops, raised flags or held changes", p));
+      end
+      empty_pairs();
+    endtask
+
     // Every pair takes a few bytes of shared usage and is then paused by an enqueue that the shared check
     // refuses, with no headroom. No later update reaches the pairs, so every port must still send all eight
     // priorities paused after several lock periods.
@@ -2915,6 +3013,13 @@ module hrm_tb;
       pfc_commits = 0;
       pfc_commit_cycle = 0;
       pfc_commit_locked = 0;
+      mixed_counting = 0;
+      for (int p = 0; p < 4; p++) begin
+        flag_rises[p] = 0;
+        held_changes[p] = 0;
+      end
+      for (int i = 0; i < 64; i++)
+        busy_before[i] = 0;
       for (int i = 0; i < 16; i++)
         pfc_history[i] = 8'hFF;
       clear_flow_control_marks();
@@ -2985,6 +3090,7 @@ module hrm_tb;
         "headroom_port": test_headroom_port();
         "lossy_incast": test_lossy_incast();
         "pfc_write": test_pfc_write();
+        "pfc_mixed": test_pfc_mixed();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
       drain(20);

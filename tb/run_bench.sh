@@ -51,7 +51,7 @@ fi
 if [ $# -eq 0 ]; then
     set -- "+test=workload" "+test=incast" "+test=pools" "+test=pause_lock" "+test=axi" "+test=core_reset" \
         "+test=axi_reset" "+test=full_range" "+test=headroom_port" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" \
-        "+test=lossy_incast" "+test=pfc_write"
+        "+test=lossy_incast" "+test=pfc_write" "+test=pfc_mixed"
 fi
 rtl=rtl
 obj=$build/obj
