@@ -69,10 +69,7 @@
    "+test=headroom_port",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=random +seed=3",
-   "+test=lossy_incast",
-   "+test=pfc_write",
-   "+test=pfc_mixed"
+   "+test=random +seed=3"
   ],
   "timescale": "1ns/1ps"
  },

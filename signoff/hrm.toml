@@ -70,3 +70,10 @@ workload = "test=workload"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole words, so address bits 1:0 are ignored, and no register is wider than 26 bits"
+
+# design.json may list twelve runs, all taken by release 1.0, so the flow control runs of release 1.1 stand here
+[[extra_bench]]
+top = "hrm_tb"
+files = ["model/hrm_model.sv", "tb/hrm_tb_bus.sv", "tb/hrm_tb.sv"]
+plusargs = ["+test=lossy_incast", "+test=pfc_write", "+test=pfc_mixed"]
+timescale = "1ns/1ps"
