@@ -92,10 +92,11 @@ against one pool at a time, in this order, and takes the first that fits:
    26-bit field cannot wrap: the limit is at most eight times the free pool,
    and the free pool is at most the shared size less the pair's own usage of
    three clocks before, so *s* stays below 8/9 of 2^26 plus three updates.
-3. Headroom: port headroom usage + *B* <= port headroom size. Then *h* and the
-   port headroom usage grow by *B*, and the admit reports pool 2. Headroom
-   takes what the shared check refuses, because packets sent before the pause
-   takes effect must not be lost.
+3. Headroom, for a lossless priority only (see below): port headroom
+   usage + *B* <= port headroom size. Then *h* and the port headroom usage
+   grow by *B*, and the admit reports pool 2. Headroom takes what the shared
+   check refuses, because packets sent before the pause takes effect must not
+   be lost.
 4. Otherwise the packet is dropped: the admit reports not admitted and pool
    3, and nothing changes.
 
@@ -124,6 +125,17 @@ sticky underflow flag and reports not admitted. Otherwise a release is
 admitted. The pool of a release's admit is 2 if *h* > 0, else 1 if *s* > 0,
 else 0, from the usage before the release, also for a release that
 underflows.
+
+Bit *p* of the PFC enable register (PFC_ENABLE) makes priority *p* lossless
+when set and lossy when clear, since IEEE 802.1Qbb enables PFC per priority
+and a switch carries lossy traffic beside lossless. A lossy priority wants no
+pause (see Pause and lock), so it must not take the headroom that the
+in-flight packets of its port's lossless priorities need after their pause.
+Its enqueue skips step 3, so it is dropped where a lossless one would go to
+headroom, and its min-guarantee and shared accounting are those of any
+priority. The register is one vector for the whole block, because an enable
+per port and priority would take 512 flip-flops (64 ports x 8). Its reset
+value 0xFF makes every priority lossless.
 
 Limit
 -----
@@ -183,14 +195,15 @@ the cleared pair, so it clears.
 
 The command sets the pair's own target. A port's headroom is sized for one
 round trip of the port, not of each priority, so the first headroom admission
-on a port must pause all eight of its priorities. Otherwise a priority with no
-bytes of its own, sending at line rate into a full port, is never paused and
-loses packets until space frees. Each port therefore has a headroom flag,
-which is 1 in cycle *k* when the port's headroom usage counter was above zero
-in cycle *k*-1. The flag reaches stage P in the same cycle as the update that
-made the counter nonzero, and it requests XOFF for every pair of the port (see
-Pause and lock). When the counter returns to zero, each pair goes back to its
-own target without waiting for an update of its own.
+on a port must pause all of its lossless priorities. Otherwise a priority
+with no bytes of its own, sending at line rate into a full port, is never
+paused and loses packets until space frees. Each port therefore has a
+headroom flag, which is 1 in cycle *k* when the port's headroom usage counter
+was above zero in cycle *k*-1. The flag reaches stage P in the same cycle as
+the update that made the counter nonzero, and it requests XOFF for every
+lossless pair of the port (see Pause and lock). When the counter returns to
+zero, each lossless pair goes back to its own target without waiting for an
+update of its own.
 
 Pause and lock
 --------------
@@ -201,10 +214,12 @@ every *T* clocks (*T* is the lock period register plus one). The divider and
 the refresh timer count from zero after the core reset, and each pulse comes
 from a register one clock after its compare. In every cycle,
 for every pair, with the command *c* from stage W (none when the pair is not
-in stage P) and the headroom flag *H* of the pair's port:
+in stage P), the headroom flag *H* of the pair's port and the PFC_ENABLE bit
+*E* of the pair's priority as stage P sees it (see Update pipeline and
+latency):
 
 1. target' = 1 on set, 0 on clear, else target;
-2. wanted = target' or *H*;
+2. wanted = *E* and (target' or *H*);
 3. count' = count - 1 on a tick when count > 0, else count;
 4. if count' = 0 and wanted differs from the pause state, the pause state
    becomes wanted and the count is loaded with *N* + 1 (a change is
@@ -217,13 +232,22 @@ the pending XON and a clear renews it, so the pair resumes on that tick.
 
 *N* is the lock ticks register, 0 to 6 (7 acts as 6). A change is applied at
 once unless the pair is locked (count > 0). A change that arrives while the
-pair is locked, from a command or from the headroom flag, is applied on the
+pair is locked, from a command, the headroom flag or *E*, is applied on the
 tick that ends the lock, if it still differs, without waiting for another
 update. A pair that resumed less than one lock before its port's first
 headroom admission is therefore paused only when its lock ends. Two applied
 changes of one pair are therefore at least *N* x *T* + 1 clocks apart, and a
 lock lasts between *N* x *T* + 1 and (*N* + 1) x *T* clocks. Software sets
 *N* x *T* to at least one link round trip.
+
+Stage W computes the command of a lossy pair as for any pair, and the target
+follows it whatever *E* is. A change of *E* acts only through wanted and is
+applied as any other change. A paused pair whose bit is cleared resumes at
+once if it is unlocked, otherwise on the tick that ends its lock, and the
+change loads the lock. A pair whose bit is set again goes to its target or
+*H* when its lock allows. The bit does not touch usage. A pair that holds
+headroom bytes when its bit is cleared keeps them until they are released,
+and until then they keep its port's headroom flag set for the lossless pairs.
 
 Because stage W passes a command and stage P applies it to its own state, an
 update right behind a change is judged against the new state.
