@@ -317,6 +317,15 @@ Pause arbitration runs in stage T of the cycle after the pause states change,
 so a pause caused by an update reaches the pins with that update's admit at
 the earliest.
 
+Stage A reads PFC_ENABLE directly, as it reads every configuration register.
+Stage P reads a copy that two free-running ``clk`` registers in each pipeline
+keep two clocks behind, so an update meets the same value in stage A and in
+stage P, and its admit and the pause that follows from it agree. A write that
+changes the register at the end of cycle *k* (an ``axi_clk`` edge) reaches
+stage A in cycle *k*\ +1 and stage P in cycle *k*\ +3. An update in stage A
+in cycle *k* or earlier uses the old value in both stages, and one in stage A
+in cycle *k*\ +1 or later uses the new value in both.
+
 Counter reads
 -------------
 
@@ -338,15 +347,18 @@ every rising edge at which they are low.
 ``rst_n`` alone clears the written flags, the pause, target and lock states,
 the usage registers, the pool totals path, the lock and refresh timers, the
 pause generators, the sticky underflow flags and every pipeline valid.
-Configuration is kept. An update on the pins in cycle *j* is admitted in
-cycle *j*\ +7 only if ``rst_n`` is high in cycles *j* to *j*\ +6; the input
-registers take no update while ``rst_n`` is low. The core reset is stretched
-to two clocks toward the AXI slave, so that an ``axi_clk`` edge sees even a
-one-clock ``rst_n``. A counter read that is waiting when the slave sees the
-core reset is answered with SLVERR.
+Configuration is kept, PFC_ENABLE included. An update on the pins in cycle
+*j* is admitted in cycle *j*\ +7 only if ``rst_n`` is high in cycles *j* to
+*j*\ +6; the input registers take no update while ``rst_n`` is low. The core
+reset is stretched to two clocks toward the AXI slave, so that an ``axi_clk``
+edge sees even a one-clock ``rst_n``. A counter read that is waiting when the
+slave sees the core reset is answered with SLVERR.
 
-``axi_rst_n`` alone resets the slave and the configuration registers. The
-core runs on with zero pools, so every enqueue of one byte or more is dropped.
+``axi_rst_n`` alone resets the slave and the configuration registers,
+PFC_ENABLE to 0xFF and the others to zero. The core runs on with zero pools,
+so every enqueue of one byte or more is dropped. The two copies of
+PFC_ENABLE have no reset and follow the register through either reset, so
+stage P sees 0xFF two clocks after stage A, as after a write.
 The slave accepts no transfer while ``axi_rst_n`` is low, and a counter read
 level is cleared, so the core abandons it.
 
@@ -380,9 +392,9 @@ Clock gates (``ICGx1_ASAP7_75t_R`` behind a wrapper, test enable on
 configuration registers (by write enable), the lookup state (by write) and
 the pause state of each port (by a command for that port, a lock tick
 while a pair of the port is locked, or a change that the port's headroom flag
-makes). Every enable also includes its own
-domain's reset, because the resets are synchronous and a closed gate would
-keep a register from being cleared.
+or PFC_ENABLE makes). Every enable also includes its own domain's reset,
+because the resets are synchronous and a closed gate would keep a register
+from being cleared.
 
 Timing budgets
 --------------
