@@ -122,8 +122,8 @@ Registers
 ---------
 
 Every register is 32 bits wide at a word address; unused bits read zero and
-ignore writes. Configuration registers reset to zero with ``axi_rst_n``, and
-keep their value through ``rst_n``.
+ignore writes. Configuration registers reset with ``axi_rst_n``, PFC_ENABLE to
+0xFF and the others to zero, and keep their value through ``rst_n``.
 
 Control and pools
 ~~~~~~~~~~~~~~~~~
@@ -148,6 +148,10 @@ offset   name             bits    access  meaning
                                           7 acts as 6
 0x0024   LOCK_PERIOD      15:0    RW      a lock tick every LOCK_PERIOD + 1
                                           clocks
+0x0030   PFC_ENABLE       7:0     RW      bit *p* set: priority *p* of every
+                                          port is lossless, may take headroom
+                                          and be paused; clear: lossy; reset
+                                          0xFF
 0x0040   POOL_SIZE0..3    25:0    RW      pipeline pool sizes, at 0x0040 +
                                           4 x pipeline
 =======  ===============  ======  ======  =======================================
