@@ -214,10 +214,11 @@ a pair changes state while locked            the change waits in the target, and
 an update reaches stage P on the tick that   the command is merged first: a set keeps the pair
 ends its pair's lock, with XON pending       paused and unlocked; a hold or a clear lets the
                                              pair resume on that tick
-the first headroom admission on a port       every priority of the port is paused in the same
-                                             cycle as that update's own command, unless locked
-the port's headroom usage returns to zero    each priority returns to its own target, at once or
-                                             on the tick that ends its lock
+the first headroom admission on a port       every lossless priority of the port is paused in
+                                             the same cycle as that update's own command,
+                                             unless locked
+the port's headroom usage returns to zero    each lossless priority returns to its own target,
+                                             at once or on the tick that ends its lock
 two ports of a pipeline request a pause      one per cycle, round robin from the pointer
 refresh pulse while a port's vector changes  one pause, carrying the vector of its issue cycle
 counter read of a pair with updates in       the word includes every update that was in stage
@@ -229,15 +230,42 @@ configuration write while updates flow       a stage uses the register content o
                                              carried from stage L; headroom size, pool size
                                              and reserve in stage A; pool sizes for the others'
                                              borrow three cycles earlier; quanta at pause
-                                             arbitration
+                                             arbitration; PFC_ENABLE as in the next row
+PFC_ENABLE write while updates flow          stage A sees the new value from the ``clk`` cycle
+                                             that follows the write edge, and stage P two
+                                             cycles later; an update in stage A in the cycle
+                                             that ends with the write edge or earlier uses the
+                                             old value in both stages, and every later update
+                                             the new value, so its admit and any pause agree
+PFC_ENABLE bit cleared on a paused pair      the pair resumes in the first cycle in which stage
+that is unlocked                             P sees the bit clear, and the change loads its
+                                             lock; the port's generator sends the new vector
+                                             as for any change
+PFC_ENABLE bit cleared on a paused pair      the pair resumes on the tick that ends its lock,
+that is locked                               if the bit is still clear
+PFC_ENABLE bit cleared on a pair that holds  the pair keeps its headroom bytes until they are
+headroom bytes                               released, and its releases work as before; until
+                                             then the bytes keep the port's headroom flag set,
+                                             which pauses the port's lossless pairs; its later
+                                             enqueues never take headroom
+PFC_ENABLE bit set again                     the pair goes to its target or its port's
+                                             headroom flag when its lock allows; the target
+                                             has followed every command while the bit was
+                                             clear
 ``rst_n`` during traffic                     updates on the pins in cycles *j* with ``rst_n``
                                              low in any of *j* to *j*\ +6 get no admit; the
                                              update in the first cycle after the reset is
                                              admitted normally against zero usage
 ``rst_n`` with a counter read waiting        the read is answered with SLVERR; no data
-``axi_rst_n`` during traffic                 configuration returns to zero at once; updates
-                                             continue and enqueues of one byte or more are
-                                             dropped; a pending read or write is abandoned
-                                             without a response
+``axi_rst_n`` during traffic                 configuration returns to its reset value at once;
+                                             updates continue and enqueues of one byte or more
+                                             are dropped; a pending read or write is abandoned
+                                             without a response; stage P sees PFC_ENABLE at
+                                             0xFF two cycles after stage A, and a bit that was
+                                             clear acts as set again
 AXI access in the first cycle after reset    accepted normally
+PFC_ENABLE access in the first cycle after   accepted normally, as for any configuration
+``axi_rst_n`` or ``rst_n``                   register; a read returns 0xFF after ``axi_rst_n``
+                                             and the kept value after ``rst_n`` alone; a write
+                                             reaches stages A and P as during traffic
 ===========================================  ==================================================
