@@ -7,8 +7,9 @@ failing case, and the plan was changed as stated. Findings R1 to R9 come from
 that review. Findings P1 to P4 were found while the specification was written
 from the plan, by working the same kind of cases through it. Findings S1 to S3
 come from a second review of the plan and the requirements, made after the
-first full layout. Each was given a directed test or a timing check, which was
-run on the design as it stood before any change.
+first full layout. Finding E1 came after release 1.0, from the enable of PFC
+per priority in IEEE 802.1Qbb. Each was given a directed test or a timing
+check, which was run on the design as it stood before any change.
 
 The run names in the last column are runs of the top-level testbench
 (``+test=NAME``) or flow runs recorded in runs/.
@@ -159,3 +160,23 @@ The run names in the last column are runs of the top-level testbench
      - bench run ``test=pause_lock`` (set, hold and clear one clock before,
        on and after that tick; the run fails unless the update meets the
        tick in the model)
+   * - E1
+     - Release 1.0 treated every priority as lossless. On one port,
+       priority 0 carries lossy incast and priority 3 is lossless. Priority 0
+       fills its shared limit and its next enqueue is admitted to the port's
+       headroom. The headroom flag pauses all eight priorities, and the bytes
+       of priority 0 take the headroom that the in-flight packets of
+       priority 3 need after their pause.
+     - serious
+     - Register PFC_ENABLE (0x0030, reset 0xFF) holds one bit per priority
+       for the whole block. An enqueue of a priority whose bit is clear is
+       dropped where it would have gone to headroom, and such a pair wants
+       no pause, neither from its target nor from the headroom flag. Stage P
+       reads a copy two clocks behind stage A, so an update is admitted and
+       paused under one value. The RTL was changed after the freeze for this
+       finding.
+     - bench runs ``test=lossy_incast`` (the failing case; fails on release
+       1.0's RTL, passes on 1.1's), ``test=pfc_write`` (the register written
+       mid-traffic on paused, locked and headroom-holding pairs, and after
+       each reset) and ``test=pfc_mixed`` (lossy and lossless priorities
+       mixed under incast on every pipeline), and the release 1.1 run record
