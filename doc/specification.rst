@@ -317,10 +317,11 @@ Pause arbitration runs in stage T of the cycle after the pause states change,
 so a pause caused by an update reaches the pins with that update's admit at
 the earliest.
 
-Stage A reads PFC_ENABLE directly, as it reads every configuration register.
-Stage P reads a copy that two free-running ``clk`` registers in each pipeline
-keep two clocks behind, so an update meets the same value in stage A and in
-stage P, and its admit and the pause that follows from it agree. A write that
+Stage A reads PFC_ENABLE directly, as the core reads every configuration
+register. Stage P reads a copy that two free-running ``clk`` registers in
+each pipeline keep two clocks behind, so an update meets the same value in
+stage A and in stage P, and its admit and the pause that follows from it
+agree. A write that
 changes the register at the end of cycle *k* (an ``axi_clk`` edge) reaches
 stage A in cycle *k*\ +1 and stage P in cycle *k*\ +3. An update in stage A
 in cycle *k* or earlier uses the old value in both stages, and one in stage A
