@@ -1,0 +1,441 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+read_corners
+read_db $::env(ECO_BASE)
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.0
+source $::env(ECO_PATCH_TCL)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set log [open $reports/9_eco_changes.rpt w]
+
+# names as the base database holds them: hierarchical names keep their brackets escaped
+proc find_object {kind name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set object [$block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    error "eco: no [string tolower $kind] $name in the base"
+}
+proc patch_net {reference} {
+    lassign $reference kind name
+    if {$kind eq "new"} {
+        return [[ord::get_db_block] findNet $name]
+    }
+    find_object Net $name
+}
+
+# the base as it was
+set base_cells {}
+set dead_before {}
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isBlock]} {
+        return 0
+    }
+    expr {![regexp {^(SDFH|ICG|TAPCELL|FILLER|DECAP)} [$master getName]]}
+}
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [[$inst getMaster] getName]
+    if {[is_logic $inst] && [drives_nothing $inst]} {
+        lappend dead_before [$inst getName]
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# new nets and gates
+set touched {}
+foreach name $eco_nets {
+    odb::dbNet_create $block $name
+}
+set new_cells {}
+foreach cell $eco_cells {
+    lassign $cell name master pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    dict for {pin reference} $pins {
+        set net [patch_net $reference]
+        [$inst findITerm $pin] connect $net
+        dict set touched [$net getName] $net
+    }
+    lappend new_cells $inst
+}
+
+# leaves of each clock's tree, and the plain flip-flops that hang on them
+set leaves {}
+set flops {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(clk|axi_clk)$} [$net getName] -> clock]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves $clock [list $net {*}[[$iterm getInst] getLocation]]
+            } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                dict lappend flops $clock [list [$iterm getInst] {*}[[$iterm getInst] getLocation]]
+            }
+        }
+    }
+}
+proc nearest {candidates x y} {
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate object cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set found $object
+        }
+    }
+    return $found
+}
+
+# a new cell starts at the mean place of the placed cells that it connects to
+proc place_near {insts} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach inst $insts {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[llength [$net getITerms]] > 40} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+                    lassign [$neighbour getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            if {$count} {
+                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+}
+place_near $new_cells
+
+# new registers and clock gates, each on the nearest leaf of its clock's tree
+set new_sequential {}
+foreach entry [lsort -index 2 $eco_sequential] {
+    lassign $entry name master kind pins clock
+    set instance_name [string map {[ \\[ ] \\]} $name]
+    if {$kind eq "reg"} {
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+            error "eco: register $name is a $master, which has no scan twin"
+        }
+        set master SDFHx${drive}_ASAP7_75t_$flavour
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $instance_name]
+    dict for {pin reference} $pins {
+        set net [patch_net $reference]
+        [$inst findITerm $pin] connect $net
+        dict set touched [$net getName] $net
+    }
+    lappend new_sequential [list $inst $kind $clock]
+}
+place_near [lmap entry $new_sequential { lindex $entry 0 }]
+
+# clock gates come first, so that a register behind a new gate finds its clock through it
+set domain_of {}
+dict for {clock list} $leaves {
+    foreach leaf $list {
+        dict set domain_of [[lindex $leaf 0] getName] $clock
+    }
+}
+foreach entry $new_sequential {
+    lassign $entry inst kind clock
+    lassign [$inst getLocation] x y
+    lassign $clock source reference
+    switch $source {
+        tree {
+            set clock_net [nearest [dict get $leaves $reference] $x $y]
+            set domain $reference
+        }
+        net {
+            set clock_net [patch_net $reference]
+            set domain ""
+            foreach iterm [$clock_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate_clock [[[$iterm getInst] findITerm CLK] getNet]
+                    if {$gate_clock ne "NULL" && [dict exists $domain_of [$gate_clock getName]]} {
+                        set domain [dict get $domain_of [$gate_clock getName]]
+                    }
+                }
+            }
+            if {$domain eq ""} {
+                error "eco: no clock domain found behind [$clock_net getName]"
+            }
+        }
+        default {
+            error "eco: [$inst getName] is clocked by kept gate $reference, which the stage does not handle"
+        }
+    }
+    [$inst findITerm CLK] connect $clock_net
+    dict set touched [$clock_net getName] $clock_net
+    dict set domain_of [$clock_net getName] $domain
+    dict set sequential_domain [$inst getName] $domain
+    puts $log "clock [$inst getName] [$clock_net getName]"
+}
+
+# scan: each new flip-flop joins the chain of the nearest plain flip-flop of its clock, just ahead of it, and takes
+# that flip-flop's scan enable
+foreach entry $new_sequential {
+    lassign $entry inst kind clock
+    if {$kind ne "reg"} continue
+    lassign [$inst getLocation] x y
+    set next [nearest [dict get $flops [dict get $sequential_domain [$inst getName]]] $x $y]
+    set chain_net [[$next findITerm SI] getNet]
+    [$inst findITerm SI] connect $chain_net
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+    set enable [[$next findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable
+    foreach net [list $chain_net [[$inst findITerm QN] getNet] $enable] {
+        dict set touched [$net getName] $net
+    }
+    puts $log "chain [$inst getName] ahead of [$next getName]"
+}
+
+# reconnections
+foreach change $eco_reconnect {
+    lassign $change name pin reference
+    set inst [find_object Inst $name]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+    }
+    $iterm disconnect
+    set net [patch_net $reference]
+    $iterm connect $net
+    dict set touched [$net getName] $net
+}
+
+# logic that the change leaves without loads
+set removed {}
+set removed_masters {}
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {[is_logic $inst] && [dict exists $base_cells [$inst getName]] && [$inst getName] ni $dead_before
+            && [drives_nothing $inst]} {
+            lappend dead $inst
+        }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+        lappend removed [$inst getName]
+        dict incr removed_masters [[$inst getMaster] getName]
+        odb::dbInst_destroy $inst
+    }
+}
+set floating 0
+dict for {name net} $touched {
+    if {[$block findNet $name] eq "NULL"} {
+        dict unset touched $name
+    } elseif {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        incr floating
+    }
+}
+foreach name $removed {
+    puts $log "removed $name"
+}
+puts "eco: [llength $eco_cells] gates and [llength $eco_sequential] registers and clock gates added,\
+    [llength $eco_reconnect] pins reconnected, [llength $removed] cells removed, $floating nets left empty"
+
+# only new cells move: the base is locked while they are legalized
+proc legalize {} {
+    global base_cells
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize
+global_connect
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_stage_timing 9_1_eco_patched
+
+# The register files' read data feeds stage A's new logic, while the paths into them have over 700 ps to spare.
+# Where paths from a register file miss, its clock buffer takes its clock one level further up the tree.
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {![string match *_clock_buffer [$inst getName]]} continue
+    set macro [get_cells -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "ref_name != [[$inst getMaster] getName]"]
+    set paths [find_timing_paths -from $macro -sort_by_slack -group_path_count 1]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} continue
+    set input [$inst findITerm A]
+    set parent [$input getNet]
+    set upper ""
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set upper [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    if {$upper eq "" || $upper eq "NULL"} {
+        error "eco: no clock net above [$parent getName]"
+    }
+    $input disconnect
+    $input connect $upper
+    puts $log "register file clock [$inst getName] [$parent getName] -> [$upper getName]"
+    puts "eco: [$inst getName] takes its clock from [$upper getName] in place of [$parent getName]"
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# repair of the patch: base cells are neither resized nor moved
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {[dict exists $base_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+repair_design
+repair_timing -setup -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+set repair_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr repair_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+
+# base cells may change threshold voltage in place, which keeps their footprint
+repair_timing -setup -sequence vt_swap
+legalize
+global_connect
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_stage_timing 9_2_eco_repaired
+puts "eco: repair added $repair_cells cells"
+
+dict for {master count} $removed_masters {
+    puts $log "removed master $master $count"
+}
+
+# scan chains as they now run, traced from each scan input through buffers to its scan output
+proc chain_next {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list flop $inst]
+            }
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return {}
+}
+set base_chains [open $::env(ECO_BASE_CHAINS)]
+gets $base_chains
+set lines {}
+set stitched 0
+while {[gets $base_chains line] >= 0} {
+    lassign $line index clock
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set order {}
+    while 1 {
+        set next [chain_next $net]
+        if {[lindex $next 0] eq "flop"} {
+            lappend order [lindex $next 1]
+            set net [[[lindex $next 1] findITerm QN] getNet]
+        } elseif {$next eq [list port "scan_out\[$index\]"]} {
+            break
+        } else {
+            error "eco: chain $index breaks after [llength $order] flip-flops, at [[lindex $order end] getName] on\
+                [$net getName]: [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]"
+        }
+    }
+    incr stitched [llength $order]
+    lappend lines [format "%d %s %d %s %s" $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $base_chains
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+    }
+}
+if {$stitched != $flops} {
+    error "eco: the chains hold $stitched of $flops scan flip-flops"
+}
+set report [open $reports/scan_chains.rpt w]
+puts $report "chain clock length first last"
+puts $report [join $lines \n]
+close $report
+puts "eco: chains [join $lines {; }]"
+close $log
+
+write_db $results/9_1_eco.odb
+write_def $results/9_1_eco.def
