@@ -37,7 +37,8 @@ REDO := sh flow/redo.sh
 FLOW_TCL := flow/common.tcl
 ODB = $(RESULTS_DIR)/$(1).odb
 
-.PHONY: function ci fourstate test-fourstate signoff platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
+PHONY_ECO := base eco-patch eco eco-route bench
+.PHONY: $(PHONY_ECO) function ci fourstate test-fourstate signoff platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
 	check-withdrawn check-routed check-flow scan-sim ci-flow test-checks clean-flow views check-views
 
 platform:
@@ -85,10 +86,43 @@ route: groute
 		"$(call ODB,8_route) $(RESULTS_DIR)/8_route.def $(RESULTS_DIR)/8_route.v" \
 		env DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) $(PNR_CMD) flow/route.tcl
 
+# release 1.0's routed database, the base of the ECO, rebuilt by release 1.0's own flow from the release commit
+RELEASE_BASE := faa7e1f
+BASE_SRC := build/base/src
+BASE_FLOW := $(BASE_SRC)/build/flow
+BASE_ROUTED := $(BASE_FLOW)/results/8_route
+base:
+	@sh flow/base.sh $(RELEASE_BASE) $(BASE_SRC)
+	@$(MAKE) --no-print-directory -C $(BASE_SRC) route NUM_CORES=$(NUM_CORES)
+
+# release 1.1: the new RTL's changes brought into the base by a patch, placed, repaired and routed with the base held
+ECO_LIBS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+ECO_PATCH := $(RESULTS_DIR)/9_eco_patch
+LAYOUT := 9_eco
+
+eco-patch: synth base
+	@$(REDO) eco_patch "$(BASE_ROUTED).v $(NETLIST) flow/eco_patch.py" "$(ECO_PATCH).tcl $(ECO_PATCH).json" \
+		python3 flow/eco_patch.py --base $(BASE_ROUTED).v --new $(NETLIST) --liberty $(ECO_LIBS) --ignore-port 'scan_out*' \
+		--out $(ECO_PATCH).json --tcl $(ECO_PATCH).tcl
+
+eco: eco-patch
+	@$(REDO) eco "$(BASE_ROUTED).odb $(BASE_FLOW)/reports/scan_chains.rpt $(ECO_PATCH).tcl $(SDC_FILES) $(CLOCKED_TCL) flow/eco.tcl" \
+		"$(call ODB,9_1_eco) $(RESULTS_DIR)/9_1_eco.def" \
+		env ECO_BASE=$(BASE_ROUTED).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/scan_chains.rpt ECO_PATCH_TCL=$(ECO_PATCH).tcl \
+		GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(PNR_CMD) flow/eco.tcl
+
+eco-route: eco
+	@$(REDO) eco_route "$(call ODB,9_1_eco) $(SDC_FILES) $(CLOCKED_TCL) flow/route.tcl" \
+		"$(call ODB,$(LAYOUT)) $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/$(LAYOUT).v $(RESULTS_DIR)/$(LAYOUT).spef" \
+		env ROUTE_FROM=9_1_eco ROUTE_TO=$(LAYOUT) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) \
+		$(PNR_CMD) flow/route.tcl
+
 # every macro without a layout of its own stays an empty cell in the GDS
-gds: route
-	@$(REDO) gds "$(RESULTS_DIR)/8_route.def $(STAMP_DIR)/platform.sha flow/gds.py" "$(GDS)" \
-		env GDS_DEF=$(RESULTS_DIR)/8_route.def GDS_OUT=$(GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
+gds: eco-route
+	@$(REDO) gds "$(RESULTS_DIR)/$(LAYOUT).def $(STAMP_DIR)/platform.sha flow/gds.py" "$(GDS)" \
+		env GDS_DEF=$(RESULTS_DIR)/$(LAYOUT).def GDS_OUT=$(GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
 		$(KLAYOUT_CMD) flow/gds.py
 
 image: gds
@@ -104,13 +138,13 @@ VIEWS_TIMING_DIR := $(REPORTS_DIR)/views
 MODELS := func_slow func_fast shift_slow shift_fast
 VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv $(MODELS:%=_%.lib) _func.sdc _shift.sdc)
 SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc constraints/hrm_shift_scan.sdc
-VIEWS_INPUTS := $(call ODB,8_route) $(RESULTS_DIR)/8_route.v $(RESULTS_DIR)/8_route.spef $(FLOW_TCL) flow/views.tcl
+VIEWS_INPUTS := $(call ODB,$(LAYOUT)) $(RESULTS_DIR)/$(LAYOUT).v $(RESULTS_DIR)/$(LAYOUT).spef $(FLOW_TCL) flow/views.tcl
 VIEWS_PART = $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(3)" \
-	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) VIEWS_TIMING_DIR=$(VIEWS_TIMING_DIR) \
+	env VIEWS_PART=$(1) VIEWS_LAYOUT=$(LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) VIEWS_TIMING_DIR=$(VIEWS_TIMING_DIR) \
 	SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl
 VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)$(1)
 
-views: route
+views: eco-route
 	@$(call VIEWS_PART,func_slow,$(SDC_FILES),$(call VIEW,_func_slow.lib))
 	@$(call VIEWS_PART,func_fast,$(SDC_FILES),$(call VIEW,_func_fast.lib))
 	@$(call VIEWS_PART,shift_slow,$(SHIFT_SDC_FILES),$(call VIEW,_shift_slow.lib))
@@ -130,29 +164,34 @@ check-views: views
 SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
 SCAN_SIM = SCAN_SIM_CMD="$(SCAN_SIM_CMD)" python3 scripts/scan_sim.py --chains $(REPORTS_DIR)/scan_chains.rpt --top $(DESIGN_NAME) \
 	--platform $(PLATFORM_DIR) --flavours "$(VT_LIST)" --models "$(MACROS:%=model/%.v)"
-scan-sim: route
-	$(SCAN_SIM) --netlist $(RESULTS_DIR)/8_route.v --work $(SCAN_SIM_DIR)/routed
+scan-sim: eco-route
+	$(SCAN_SIM) --netlist $(RESULTS_DIR)/$(LAYOUT).v --work $(SCAN_SIM_DIR)/routed
 
-equivalence: place
-	@$(REDO) equivalence "$(RESULTS_DIR)/5_place.v $(RTL_FILES) tools/equivalence.py" "" $(EQUIV_CMD) $(RESULTS_DIR)/5_place.v $(FLOW_DIR)/equivalence
+# the ECO'd routed netlist against the new RTL, and the base against release 1.0's RTL
+equivalence: eco-route
+	@$(REDO) equivalence "$(RESULTS_DIR)/$(LAYOUT).v $(RTL_FILES) tools/equivalence.py" "" \
+		$(EQUIV_CMD) $(RESULTS_DIR)/$(LAYOUT).v $(FLOW_DIR)/equivalence
+	@$(REDO) equivalence_base "$(BASE_ROUTED).v tools/equivalence.py" "" \
+		env RTL_FILES="$(sort $(wildcard $(BASE_SRC)/rtl/*.v))" SYNTH_DIR=$(BASE_FLOW)/synth \
+		$(EQUIV_CMD) $(BASE_ROUTED).v $(FLOW_DIR)/equivalence_base
 
-early: place
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/5_place.def
+early: eco
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/9_1_eco.def
 
-check-floorplan: place
-	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl
+check-floorplan: eco
+	CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb $(PNR_CMD) scripts/check_floorplan.tcl
 
 # the same items on the routed database, where repair has put buffers and inverters into the chains
-check-routed: route
-	CHECK_DB=$(RESULTS_DIR)/8_route.odb $(PNR_CMD) scripts/check_floorplan.tcl
+check-routed: eco-route
+	CHECK_DB=$(RESULTS_DIR)/$(LAYOUT).odb $(PNR_CMD) scripts/check_floorplan.tcl
 
 # one database a session
-check-withdrawn: place
-	CHECK_FILES="$(NETLIST) $(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/5_place.v" $(PNR_CMD) scripts/check_withdrawn.tcl
-	CHECK_FILES=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_withdrawn.tcl
+check-withdrawn: eco-route
+	CHECK_FILES="$(NETLIST) $(RESULTS_DIR)/9_1_eco.def $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/$(LAYOUT).v" $(PNR_CMD) scripts/check_withdrawn.tcl
+	CHECK_FILES=$(RESULTS_DIR)/$(LAYOUT).odb $(PNR_CMD) scripts/check_withdrawn.tcl
 
-check-flow: place
-	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_flow.tcl
+check-flow: eco
+	CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb $(PNR_CMD) scripts/check_flow.tcl
 
 ci-flow: check-flow check-floorplan check-withdrawn
 
@@ -161,28 +200,33 @@ clean-flow:
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
-test-checks: route views
+test-checks: eco-route views
 	@mkdir -p $(BAD_DIR)
-	@sed -f tests/cases/floorplan_bank0_unmirrored.sed $(RESULTS_DIR)/5_place.def > $(BAD_DIR)/bank0_unmirrored.def
+	@sed -f tests/cases/floorplan_bank0_unmirrored.sed $(RESULTS_DIR)/9_1_eco.def > $(BAD_DIR)/bank0_unmirrored.def
 	@CHECK_DB=$(BAD_DIR)/bank0_unmirrored.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_floorplan.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL pipe0 orientation' $(BAD_DIR)/check_floorplan.log \
 		|| { echo "check_floorplan did not fail on bank 0 unmirrored"; exit 1; }
-	@sed -f tests/cases/floorplan_die_widened.sed $(RESULTS_DIR)/5_place.def > $(BAD_DIR)/die_widened.def
+	@sed -f tests/cases/floorplan_die_widened.sed $(RESULTS_DIR)/9_1_eco.def > $(BAD_DIR)/die_widened.def
 	@CHECK_DB=$(BAD_DIR)/die_widened.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_outline.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL outline' $(BAD_DIR)/check_outline.log \
 		|| { echo "check_floorplan did not fail on a die wider than the frozen outline"; exit 1; }
 	@sed -f tests/cases/floorplan_netlist_grown.sed $(NETLIST) > $(BAD_DIR)/netlist_grown.v
-	@NETLIST=$(BAD_DIR)/netlist_grown.v CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_utilization.log 2>&1; \
+	@NETLIST=$(BAD_DIR)/netlist_grown.v CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_utilization.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL utilization' $(BAD_DIR)/check_utilization.log \
 		|| { echo "check_floorplan did not fail on a netlist grown by two register files"; exit 1; }
 	@CHECK_FILES=tests/cases/withdrawn_register_file.v $(PNR_CMD) scripts/check_withdrawn.tcl > $(BAD_DIR)/check_withdrawn.log 2>&1; \
 		test $$? -ne 0 && grep -q 'fakeregfile_128x64 is used' $(BAD_DIR)/check_withdrawn.log \
 		|| { echo "check_withdrawn did not fail on the withdrawn register file"; exit 1; }
-	@SDC_FILES="$(SDC_FILES) tests/cases/unmatched_port.sdc" REPORTS_DIR=$(BAD_DIR) CHECK_DB=$(RESULTS_DIR)/5_place.odb \
+	@SDC_FILES="$(SDC_FILES) tests/cases/unmatched_port.sdc" REPORTS_DIR=$(BAD_DIR) CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb \
 		$(PNR_CMD) scripts/check_flow.tcl > $(BAD_DIR)/check_flow.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL constraints' $(BAD_DIR)/check_flow.log \
 		|| { echo "check_flow did not fail on a constraint that matches nothing"; exit 1; }
-	@sed -f tests/cases/scan_chain_broken.sed $(RESULTS_DIR)/8_route.v > $(BAD_DIR)/scan_chain_broken.v
+	@sed -f tests/cases/eco_new_netlist_changed.sed $(NETLIST) > $(BAD_DIR)/eco_new_netlist_changed.v
+	@python3 flow/eco_patch.py --base $(BASE_ROUTED).v --new $(BAD_DIR)/eco_new_netlist_changed.v --liberty $(ECO_LIBS) \
+		--ignore-port 'scan_out*' --verify $(ECO_PATCH).json > $(BAD_DIR)/eco_verify.log 2>&1; \
+		test $$? -ne 0 && grep -q '^eco_patch: FAIL verify' $(BAD_DIR)/eco_verify.log \
+		|| { echo "the patch check did not fail on a new netlist with one gate changed"; exit 1; }
+	@sed -f tests/cases/scan_chain_broken.sed $(RESULTS_DIR)/$(LAYOUT).v > $(BAD_DIR)/scan_chain_broken.v
 	@$(SCAN_SIM) --netlist $(BAD_DIR)/scan_chain_broken.v --work $(SCAN_SIM_DIR)/broken > $(BAD_DIR)/scan_sim.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL chain' $(BAD_DIR)/scan_sim.log \
 		|| { echo "scan_sim did not fail on a broken chain"; exit 1; }
@@ -216,7 +260,18 @@ test-fourstate:
 	@echo "test-fourstate: the check failed on its bad input"
 
 # continuous integration, the README's test command
-ci: function ci-flow test-checks check-views scan-sim check-routed equivalence early fourstate test-fourstate
+# every bench run, the twelve of the sign-off and the flow control runs, on the RTL, and the reference model against
+# the hand-computed cases, which must also fail on a wrong copy of them
+bench:
+	sh tb/run_bench.sh
+	sh tb/run_bench.sh --cases tests/cases/model_cases.txt
+	@mkdir -p build/bench
+	@sh tb/run_bench.sh --cases tests/cases/model_cases_bad.txt > build/bench/model_cases_bad.log 2>&1; \
+		test $$? -ne 0 && grep -q 'MODEL CHECK FAIL line 31' build/bench/model_cases_bad.log \
+		|| { echo "the model check did not fail on the wrong case at line 31"; exit 1; }
+	@echo "bench: the model check failed on its wrong case"
+
+ci: bench function ci-flow test-checks check-views scan-sim check-routed equivalence early fourstate test-fourstate
 	@echo "ci: passed"
 
 # the whole sign-off from a clean checkout, with the project's own checks

@@ -6,8 +6,14 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/hrm.v"
-def = "build/flow/results/8_route.def"
+def = "build/flow/results/9_eco.def"
 gds = "build/flow/results/hrm.gds"
+
+# release 1.1 is release 1.0's routed database, rebuilt by release 1.0's own flow, changed by the ECO stage
+[frozen]
+start = "build/base/src/build/flow/results/8_route.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "a functional ECO: the patch adds cells in free sites with every base cell locked"
 
 [[mode]]
 name = "func"
