@@ -37,7 +37,7 @@ REDO := sh flow/redo.sh
 FLOW_TCL := flow/common.tcl
 ODB = $(RESULTS_DIR)/$(1).odb
 
-PHONY_ECO := base eco-patch eco eco-route bench
+PHONY_ECO := base eco-patch eco eco-route eco-frozen bench
 .PHONY: $(PHONY_ECO) function ci fourstate test-fourstate signoff platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
 	check-withdrawn check-routed check-flow scan-sim ci-flow test-checks clean-flow views check-views
 
@@ -118,6 +118,13 @@ eco-route: eco
 		"$(call ODB,$(LAYOUT)) $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/$(LAYOUT).v $(RESULTS_DIR)/$(LAYOUT).spef" \
 		env ROUTE_FROM=9_1_eco ROUTE_TO=$(LAYOUT) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) \
 		$(PNR_CMD) flow/route.tcl
+
+# the cells that the ECO removes are the sign-off's [frozen] exceptions, committed in signoff/hrm.eco.toml, which
+# must equal what this build removed
+eco-frozen: eco
+	python3 flow/eco_frozen.py $(REPORTS_DIR)/9_eco_changes.rpt $(FLOW_DIR)/hrm.eco.toml
+	@cmp -s $(FLOW_DIR)/hrm.eco.toml signoff/hrm.eco.toml \
+		|| { echo "signoff/hrm.eco.toml differs from this build's removed cells in $(FLOW_DIR)/hrm.eco.toml"; exit 1; }
 
 # every macro without a layout of its own stays an empty cell in the GDS
 gds: eco-route
@@ -271,12 +278,12 @@ bench:
 		|| { echo "the model check did not fail on the wrong case at line 31"; exit 1; }
 	@echo "bench: the model check failed on its wrong case"
 
-ci: bench function ci-flow test-checks check-views scan-sim check-routed equivalence early fourstate test-fourstate
+ci: bench function eco-frozen ci-flow test-checks check-views scan-sim check-routed equivalence early fourstate test-fourstate
 	@echo "ci: passed"
 
 # the whole sign-off from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-signoff: image check-views scan-sim fourstate check-routed check-withdrawn
+signoff: eco-frozen image check-views scan-sim fourstate check-routed check-withdrawn
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

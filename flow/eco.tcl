@@ -58,6 +58,7 @@ proc drives_nothing {inst} {
 }
 foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [[$inst getMaster] getName]
+    dict set base_places [$inst getName] [$inst getLocation]
     if {[is_logic $inst] && [drives_nothing $inst]} {
         lappend dead_before [$inst getName]
     }
@@ -202,13 +203,72 @@ foreach entry $new_sequential {
     puts $log "clock [$inst getName] [$clock_net getName]"
 }
 
-# scan: each new flip-flop joins the chain of the nearest plain flip-flop of its clock, just ahead of it, and takes
-# that flip-flop's scan enable
+# scan chains of the base, traced from each scan input through buffers to its scan output
+proc chain_next {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list flop $inst]
+            }
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return {}
+}
+set chain_of {}
+set chain_length {}
+set chain_clock {}
+set base_chains [open $::env(ECO_BASE_CHAINS)]
+gets $base_chains
+while {[gets $base_chains line] >= 0} {
+    lassign $line index clock
+    dict set chain_clock $index $clock
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    while {[lindex [set next [chain_next $net]] 0] eq "flop"} {
+        dict set chain_of [[lindex $next 1] getName] $index
+        incr length
+        set net [[[lindex $next 1] findITerm QN] getNet]
+    }
+    dict set chain_length $index $length
+}
+close $base_chains
+
+# scan: each new flip-flop goes just ahead of the nearest plain flip-flop of its clock on one of that clock's
+# shortest chains, so that the chains stay within one flip-flop of each other, and takes that flip-flop's scan enable
 foreach entry $new_sequential {
     lassign $entry inst kind clock
     if {$kind ne "reg"} continue
     lassign [$inst getLocation] x y
-    set next [nearest [dict get $flops [dict get $sequential_domain [$inst getName]]] $x $y]
+    set domain [dict get $sequential_domain [$inst getName]]
+    set shortest ""
+    dict for {index length} $chain_length {
+        if {[dict get $chain_clock $index] eq $domain && ($shortest eq "" || $length < $shortest)} {
+            set shortest $length
+        }
+    }
+    set candidates {}
+    foreach candidate [dict get $flops $domain] {
+        set name [[lindex $candidate 0] getName]
+        if {[dict exists $chain_of $name] && [dict get $chain_length [dict get $chain_of $name]] == $shortest} {
+            lappend candidates $candidate
+        }
+    }
+    set next [nearest $candidates $x $y]
+    set index [dict get $chain_of [$next getName]]
+    dict incr chain_length $index
+    dict set chain_of [$inst getName] $index
     set chain_net [[$next findITerm SI] getNet]
     [$inst findITerm SI] connect $chain_net
     [$next findITerm SI] disconnect
@@ -340,8 +400,8 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design
-repair_timing -setup -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+repair_timing -setup -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
 set repair_cells 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -362,7 +422,18 @@ foreach inst [$block getInsts] {
 }
 
 # base cells may change threshold voltage in place, which keeps their footprint
-repair_timing -setup -sequence vt_swap
+repair_timing -setup -sequence vt_swap -skip_placing_again
+
+# a base cell that a repair step shifted goes back to its place, and the new cells make room
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name] && [$inst getLocation] ne [dict get $base_places $name]} {
+        $inst setLocation {*}[dict get $base_places $name]
+        incr restored
+    }
+}
+puts "eco: $restored base cells put back where they stood"
 legalize
 global_connect
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -374,29 +445,7 @@ dict for {master count} $removed_masters {
     puts $log "removed master $master $count"
 }
 
-# scan chains as they now run, traced from each scan input through buffers to its scan output
-proc chain_next {net} {
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach bterm [$current getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                return [list port [$bterm getName]]
-            }
-        }
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return [list flop $inst]
-            }
-            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-                lappend queue [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return {}
-}
+# scan chains as they now run
 set base_chains [open $::env(ECO_BASE_CHAINS)]
 gets $base_chains
 set lines {}

@@ -1,4 +1,4 @@
-include = "signoff/hrm.limits.toml"
+include = ["signoff/hrm.limits.toml", "signoff/hrm.eco.toml"]
 design = "design.json"
 
 # axi_clk is divided from clk outside the block with its rising edges on every second clk edge
@@ -9,11 +9,12 @@ synth = "build/flow/synth/hrm.v"
 def = "build/flow/results/9_eco.def"
 gds = "build/flow/results/hrm.gds"
 
-# release 1.1 is release 1.0's routed database, rebuilt by release 1.0's own flow, changed by the ECO stage
+# release 1.1 is release 1.0's routed database, rebuilt by release 1.0's own flow, changed by the ECO stage; the
+# cells that it removes are listed in signoff/hrm.eco.toml
 [frozen]
 start = "build/base/src/build/flow/results/8_route.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "a functional ECO: the patch adds cells in free sites with every base cell locked"
+reason = "the ECO stage removes the logic that the change leaves without loads, and moves no base cell"
 
 [[mode]]
 name = "func"
