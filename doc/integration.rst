@@ -7,6 +7,30 @@ needs to place it, connect it and time it. The ports and registers are in the
 Traunsee-HRM interface specification, and the behaviour behind them in the
 Traunsee-HRM specification.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the register PFC_ENABLE at 0x0030 (bits 7:0, reset 0xFF),
+which enables flow control per priority. Its reset value keeps the behaviour
+of release 1.0, so a top that never writes it sees no change in function.
+The layout is release 1.0's routed database changed by an ECO, and the views
+compare with those of release 1.0 as follows.
+
+==================  ==========================================================
+view                change from release 1.0
+==================  ==========================================================
+``hrm.lef``         none; the abstract is identical
+``hrm_pins.csv``    none; pins, sides, layers and order are identical
+timing models       re-derived from the ECO'd layout; the compared arcs moved
+                    by up to 20 ps (``upd0_valid`` setup at SS, 114 to 134 ps;
+                    ``adm0_admit`` late delay at SS, 400 to 406 ps), so chip
+                    timing must be run again with the release 1.1 models
+scan chains         72 flip-flops more: chains 0 to 4 hold 1,544 or 1,545,
+                    chains 5 to 7 hold 1,134 or 1,135
+``hrm.v``,          the ECO'd netlist and its parasitics
+``hrm.spef``
+==================  ==========================================================
+
 Views
 -----
 
@@ -168,12 +192,12 @@ chains shift and low in the capture cycle, and it must be low in mode
 length. The lengths below are those of build/flow/reports/scan_chains.rpt,
 which also gives the order of each chain.
 
-========  ===========  =============
+========  ===========  ================
 chains    clock        flip-flops
-========  ===========  =============
-0 to 4    ``clk``      1,532 each
-5 to 7    ``axi_clk``  1,132 each
-========  ===========  =============
+========  ===========  ================
+0 to 4    ``clk``      1,544 or 1,545
+5 to 7    ``axi_clk``  1,134 or 1,135
+========  ===========  ================
 
 In the mode ``shift`` models, the arcs of ``scan_in[i]`` and ``scan_out[i]``
 are related to the clock of chain i, and ``scan_en`` has setup and hold arcs

@@ -1,7 +1,7 @@
 Run 06: whole sign-off from a clean checkout, SIGNOFF PASS
 ==========================================================
 
-Commit 851c153 was cloned into an empty folder under /var/cache and built
+Commit 851c153 was cloned into an empty folder and built
 with ``make signoff`` in an empty environment (``env -i`` with PATH and an
 empty HOME). The make target rebuilt the platform copy, synthesis and every
 layout stage to the GDS and picture, ran the project's own checks (scan shift

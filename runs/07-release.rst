@@ -2,7 +2,7 @@ Run 07: headroom flag, clock pin skew and M6 margin, SIGNOFF PASS
 =================================================================
 
 Run 07 is the whole sign-off of commit e079c81 from a clean checkout
-(``make signoff SIGNOFF_ARGS=--record`` in an empty folder under /var/cache,
+(``make signoff SIGNOFF_ARGS=--record`` in an empty folder,
 empty HOME). It carries three changes from the second review of the plan and
 one from the global route:
 

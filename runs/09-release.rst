@@ -1,9 +1,8 @@
 Run 09: frozen outline, scan enable timed, derated views
 ========================================================
 
-Run 09 is ``make signoff`` from a clean checkout of commit 8d621a2 in
-/work/rel09, with build/ a link to an empty folder under /var/cache and an
-empty HOME. Since run 08 the commits:
+Run 09 is ``make signoff`` from a clean checkout of commit 8d621a2, with
+build/ a link to an empty folder and an empty HOME. Since run 08 the commits:
 
 - copy the locked limits, which now hold the die area between 18,900 and
   18,950 um2, and remove the pending row ``limits_cells``, so the pending

@@ -3,8 +3,8 @@ Run 10: release 1.0, SIGNOFF PASS and the release bars
 
 Run 10 is the release run of commit faa7e1f, which adds to run 09's commit
 only runs/signoff.csv with the two figures that run 09 moved, and run 09's
-record. From a clean checkout in /work/rel10, with build/ a link to an empty
-folder under /var/cache and an empty HOME, ``make signoff`` rebuilt the
+record. From a clean checkout, with build/ a link to an empty folder and an
+empty HOME, ``make signoff`` rebuilt the
 layout of runs 07 to 09 and ran the whole sign-off with the project's own
 checks. It took 21 minutes, 18 of them in the sign-off::
 
