@@ -150,6 +150,9 @@ foreach entry [lsort -index 2 $eco_sequential] {
             error "eco: register $name is a $master, which has no scan twin"
         }
         set master SDFHx${drive}_ASAP7_75t_$flavour
+    } elseif {[regexp {^ICGx[0-9p]+(DC)?_ASAP7_75t_(\w+)$} $master -> dc flavour]} {
+        # a new clock gate drives its registers without a tree of its own
+        set master ICGx4_ASAP7_75t_$flavour
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] $instance_name]
     dict for {pin reference} $pins {
@@ -338,7 +341,19 @@ puts "eco: [llength $eco_cells] gates and [llength $eco_sequential] registers an
 
 # only new cells move: the base is locked while they are legalized
 proc legalize {} {
-    global base_cells
+    global base_cells base_places
+    # a base cell that a repair step shifted goes back to its place, and the new cells make room
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $base_places $name] && [$inst getLocation] ne [dict get $base_places $name]} {
+            $inst setLocation {*}[dict get $base_places $name]
+            incr restored
+        }
+    }
+    if {$restored} {
+        puts "eco: $restored base cells put back where they stood"
+    }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -365,79 +380,89 @@ report_stage_timing 9_1_eco_patched
 
 # The register files' read data feeds stage A's new logic, while the paths into them have over 700 ps to spare.
 # Where paths from a register file miss, its clock buffer takes its clock one level further up the tree.
-global_route -start_incremental
-foreach inst [$block getInsts] {
-    if {![string match *_clock_buffer [$inst getName]]} continue
-    set macro [get_cells -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "ref_name != [[$inst getMaster] getName]"]
-    set paths [find_timing_paths -from $macro -sort_by_slack -group_path_count 1]
-    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} continue
-    set input [$inst findITerm A]
-    set parent [$input getNet]
-    set upper ""
-    foreach iterm [$parent getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set upper [[[$iterm getInst] findITerm A] getNet]
+proc pull_register_file_clocks {} {
+    global log
+    set pulled 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *_clock_buffer [$inst getName]]} continue
+        set macro [get_cells -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] \
+            -filter "ref_name != [[$inst getMaster] getName]"]
+        set paths [find_timing_paths -from $macro -sort_by_slack -group_path_count 1]
+        if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} continue
+        set input [$inst findITerm A]
+        set parent [$input getNet]
+        set upper ""
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upper [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$upper eq "" || $upper eq "NULL" || [llength [$upper getBTerms]]} continue
+        $input disconnect
+        $input connect $upper
+        puts $log "register file clock [$inst getName] [$parent getName] -> [$upper getName]"
+        puts "eco: [$inst getName] takes its clock from [$upper getName] in place of [$parent getName]"
+        incr pulled
+    }
+    return $pulled
+}
+
+# repair of the patch: base cells are neither resized nor moved, and the wires of the nets that it changes go
+proc repair_patch {} {
+    global base_cells repair_cells
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+        if {[dict exists $base_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
         }
     }
-    if {$upper eq "" || $upper eq "NULL"} {
-        error "eco: no clock net above [$parent getName]"
-    }
-    $input disconnect
-    $input connect $upper
-    puts $log "register file clock [$inst getName] [$parent getName] -> [$upper getName]"
-    puts "eco: [$inst getName] takes its clock from [$upper getName] in place of [$parent getName]"
-}
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-# repair of the patch: base cells are neither resized nor moved
-global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-    if {[dict exists $base_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-repair_design
-repair_timing -setup -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
-set repair_cells 0
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        incr repair_cells
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
+    repair_design
+    repair_timing -setup -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+        if {![dict exists $before [$inst getName]]} {
+            incr repair_cells
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                    }
                 }
             }
         }
     }
 }
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+
+proc reroute {} {
+    global reports
+    legalize
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+}
+
+# up to three rounds, each on the routes of the last
+set repair_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    pull_register_file_clocks
+    estimate_parasitics -global_routing
+    repair_patch
+    reroute
+    set slack [worst_slack -max]
+    puts "eco: repair round $round, worst setup slack [format %.1f $slack] ps"
+    if {$slack >= 0} break
 }
 
 # base cells may change threshold voltage in place, which keeps their footprint
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_placing_again
-
-# a base cell that a repair step shifted goes back to its place, and the new cells make room
-set restored 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_places $name] && [$inst getLocation] ne [dict get $base_places $name]} {
-        $inst setLocation {*}[dict get $base_places $name]
-        incr restored
-    }
-}
-puts "eco: $restored base cells put back where they stood"
-legalize
-global_connect
-global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+reroute
 report_stage_timing 9_2_eco_repaired
 puts "eco: repair added $repair_cells cells"
 
