@@ -179,4 +179,4 @@ The run names in the last column are runs of the top-level testbench
        1.0's RTL, passes on 1.1's), ``test=pfc_write`` (the register written
        mid-traffic on paused, locked and headroom-holding pairs, and after
        each reset) and ``test=pfc_mixed`` (lossy and lossless priorities
-       mixed under incast on every pipeline), and the release 1.1 run record
+       mixed under incast on every pipeline), and the record of run 11

@@ -21,10 +21,13 @@ view                change from release 1.0
 ==================  ==========================================================
 ``hrm.lef``         none; the abstract is identical
 ``hrm_pins.csv``    none; pins, sides, layers and order are identical
-timing models       re-derived from the ECO'd layout; the compared arcs moved
-                    by up to 20 ps (``upd0_valid`` setup at SS, 114 to 134 ps;
-                    ``adm0_admit`` late delay at SS, 400 to 406 ps), so chip
-                    timing must be run again with the release 1.1 models
+timing models       re-derived from the ECO'd layout; in run 11 the compared
+                    arcs of mode ``func`` moved by up to 21 ps (``upd0_valid``
+                    setup at SS, 114 to 135 ps; ``adm0_admit`` late delay at
+                    SS, 400 to 405 ps) and those of mode ``shift`` by up to
+                    63 ps (``scan_en`` setup against ``axi_clk`` at SS, 293 to
+                    230 ps), so chip timing must be run again with the
+                    release 1.1 models
 scan chains         72 flip-flops more: chains 0 to 4 hold 1,544 or 1,545,
                     chains 5 to 7 hold 1,134 or 1,135
 ``hrm.v``,          the ECO'd netlist and its parasitics
@@ -153,7 +156,7 @@ hold inside the block, where the timing models cannot show it. Chip timing
 must check it as a skew between the two pins, for the edges that coincide.
 
 The block balances both trees from the north pins, with a mean insertion
-delay of 274 ps in the sign-off of run 10. The port budgets count from the
+delay of 277 ps in the sign-off of run 11 (274 ps in run 10). The port budgets count from the
 mean clock arrival at the block's registers, so the top sees the block's
 insertion delay in the models' arcs.
 
@@ -218,7 +221,7 @@ Power
 
 The block's supply pins are its M9 straps, with the M8 straps below them,
 for ``VDD`` and ``VSS``. The block's own static drop is 2.21% of the supply
-on the worst rail with every M9 strap fed (run 10), against the
+on the worst rail with every M9 strap fed (runs 10 and 11), against the
 specification's 3% for the chip. The
 top's own drop adds to it, so the top has about 0.8% left between its bumps
 and the block's straps. The register files are counted at the
