@@ -103,6 +103,7 @@ ECO_PATCH := $(RESULTS_DIR)/9_eco_patch
 LAYOUT := 9_eco
 
 eco-patch: synth base
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
 	@$(REDO) eco_patch "$(BASE_ROUTED).v $(NETLIST) flow/eco_patch.py" "$(ECO_PATCH).tcl $(ECO_PATCH).json" \
 		python3 flow/eco_patch.py --base $(BASE_ROUTED).v --new $(NETLIST) --liberty $(ECO_LIBS) --ignore-port 'scan_out*' \
 		--out $(ECO_PATCH).json --tcl $(ECO_PATCH).tcl
