@@ -21,6 +21,7 @@ run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   
 09   8d621a2  sign-off, record    +20.1  0    +8.4  1         0     9,085 um2   60,515
 10   faa7e1f  release 1.0, PASS   +20.1  0    +8.4  1         0     9,085 um2   60,515
 11   bed0598  ECO sign-off, PASS  +24.5  0    +9.9  104       0     9,444 um2   64,849
+12   8acca14  release 1.1, PASS   +24.5  0    +9.9  104       0     9,444 um2   64,849
 ===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -37,7 +38,9 @@ records them, printed SIGNOFF PASS and passed the release bars.
 Run 11 is release 1.1: release 1.0's routed database, rebuilt by ``make
 base``, changed by the ECO stage for design review finding E1, and signed off
 in the work tree with ``--record``. Its overflow is that of the stage's last
-incremental global route, which detailed routing cleared.
+incremental global route, which detailed routing cleared. Run 12, from a
+clean checkout of the commit that records run 11, rebuilt the same layout,
+printed SIGNOFF PASS and passed the release bars.
 
 RTL freeze
 ----------
