@@ -1,11 +1,16 @@
 #!/bin/sh
 # four-state simulation: no control output is unknown after either reset
-# usage: tools/fourstate.sh [--rtl-sed FILE]
+# usage: tools/fourstate.sh [--rtl-sed FILE | --root COPY]
 set -eu
 
 cd "$(dirname "$0")/.."
 work=build/fourstate
-rtl=rtl
+root=.
+if [ "${1:-}" = "--root" ]; then
+    root=$2
+    work=$root/build/fourstate
+fi
+rtl=$root/rtl
 mkdir -p $work
 
 if ! command -v poppy > /dev/null; then
@@ -23,7 +28,7 @@ fi
 
 list=$work/files.f
 : > $list
-for file in $rtl/*.v model/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_R.v tb/hrm_fourstate_tb.sv; do
+for file in $rtl/*.v $root/model/fakeregfile_64x64.v $root/tb/cells/ICGx1_ASAP7_75t_R.v $root/tb/hrm_fourstate_tb.sv; do
     if [ ! -f "$file" ]; then
         echo "fourstate: $file not found" >&2
         exit 1
