@@ -1,7 +1,6 @@
 source [file dirname [info script]]/common.tcl
 set design $::env(DESIGN_NAME)
 set part $::env(VIEWS_PART)
-set ::layout $::env(VIEWS_LAYOUT)
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK_DIR)
 file mkdir $views $work
@@ -48,8 +47,8 @@ if {[regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
     # each corner gets a session with its own libraries alone, so that no slow clock-to-output can reach the fast
     # model, where it would hide hold misses at the top
     read_corner [dict get {slow SS fast FF} $corner]
-    read_db $results/$::layout.odb
-    read_spef $results/$::layout.spef
+    read_db $results/8_route.odb
+    read_spef $results/8_route.spef
     read_model_constraints
     set nominal $work/${design}_${part}_nominal.lib
     write_timing_model -library_name ${design}_$part -cell_name $design $nominal
@@ -125,8 +124,8 @@ if {[regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
 } elseif {[regexp {^timing_(func|shift)_(slow|fast)$} $part -> mode corner]} {
     # the block's own timing of the arcs that check_views compares with the models, in the models' conditions
     read_corner [dict get {slow SS fast FF} $corner]
-    read_db $results/$::layout.odb
-    read_spef $results/$::layout.spef
+    read_db $results/8_route.odb
+    read_spef $results/8_route.spef
     read_model_constraints
     lassign [dict get {func {adm0_admit upd0_valid} shift {scan_out[0] scan_en}} $mode] output input
     set report $::env(VIEWS_TIMING_DIR)/${mode}_$corner.rpt
@@ -144,8 +143,8 @@ if {[regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
 } elseif {$part in {func shift}} {
     # constraints of one mode as the timer resolves them behind the tree, port budgets with their reference pins
     read_corners
-    read_db $results/$::layout.odb
-    read_spef $results/$::layout.spef
+    read_db $results/8_route.odb
+    read_spef $results/8_route.spef
     set ::clock_tree_built 1
     foreach sdc $::env(SDC_FILES) {
         read_sdc $sdc
@@ -163,7 +162,7 @@ if {[regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
     close $channel
 
 } elseif {$part eq "common"} {
-    read_db $results/$::layout.odb
+    read_db $results/8_route.odb
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -249,8 +248,8 @@ if {[regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
     close $channel
 
     # netlist and parasitics as routed
-    file copy -force $results/$::layout.v $views/$design.v
-    file copy -force $results/$::layout.spef $views/$design.spef
+    file copy -force $results/8_route.v $views/$design.v
+    file copy -force $results/8_route.spef $views/$design.spef
 
 } else {
     error "views: unknown part $part, one of MODE_CORNER, timing_MODE_CORNER, func, shift, common"

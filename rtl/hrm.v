@@ -98,7 +98,6 @@ module hrm #(
     wire [127:0] pipe_rdata;
 
     wire pause_enable;
-    wire [7:0] pfc_enable;
     wire [25:0] shared_size;
     wire [25:0] reserve_size;
     wire [15:0] quanta;
@@ -191,7 +190,6 @@ module hrm #(
         .config_rdata(config_rdata),
         .underflow(underflow),
         .pause_enable(pause_enable),
-        .pfc_enable(pfc_enable),
         .shared_size(shared_size),
         .reserve_size(reserve_size),
         .quanta(quanta),
@@ -251,7 +249,6 @@ module hrm #(
         .pool_size(pool_size[25:0]),
         .quanta(quanta),
         .pause_enable(pause_enable),
-        .pfc_enable(pfc_enable),
         .lock_ticks(lock_ticks),
         .lock_tick(lock_tick),
         .refresh_pulse(refresh_pulse),
@@ -303,7 +300,6 @@ module hrm #(
         .pool_size(pool_size[51:26]),
         .quanta(quanta),
         .pause_enable(pause_enable),
-        .pfc_enable(pfc_enable),
         .lock_ticks(lock_ticks),
         .lock_tick(lock_tick),
         .refresh_pulse(refresh_pulse),
@@ -355,7 +351,6 @@ module hrm #(
         .pool_size(pool_size[77:52]),
         .quanta(quanta),
         .pause_enable(pause_enable),
-        .pfc_enable(pfc_enable),
         .lock_ticks(lock_ticks),
         .lock_tick(lock_tick),
         .refresh_pulse(refresh_pulse),
@@ -407,7 +402,6 @@ module hrm #(
         .pool_size(pool_size[103:78]),
         .quanta(quanta),
         .pause_enable(pause_enable),
-        .pfc_enable(pfc_enable),
         .lock_ticks(lock_ticks),
         .lock_tick(lock_tick),
         .refresh_pulse(refresh_pulse),

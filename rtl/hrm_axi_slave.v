@@ -57,7 +57,6 @@ module hrm_axi_slave #(
                 8'h00:
                     address_mapped = (address[7:2] <= 6'd2)
                                   || (address[7:2] >= 6'd4 && address[7:2] <= 6'd9)
-                                  || address[7:2] == 6'd12
                                   || address[7:4] == 4'h4;
                 8'h01:
                     address_mapped = {1'b0, address[7:4]} < PROFILE_COUNT && address[3:2] != 2'd3;

@@ -20,7 +20,6 @@ module hrm_config #(
 
     // configuration registers, axi_clk
     output pause_enable,
-    output [7:0] pfc_enable,
     output [25:0] shared_size,
     output [25:0] reserve_size,
     output [15:0] quanta,
@@ -41,7 +40,6 @@ module hrm_config #(
     localparam [15:0] ADDRESS_REFRESH = 16'h001C;
     localparam [15:0] ADDRESS_LOCK_TICKS = 16'h0020;
     localparam [15:0] ADDRESS_LOCK_PERIOD = 16'h0024;
-    localparam [15:0] ADDRESS_PFC_ENABLE = 16'h0030;
     localparam [15:0] ADDRESS_POOL_SIZE = 16'h0040;
     localparam [15:0] ADDRESS_PROFILE = 16'h0100;
 
@@ -60,17 +58,6 @@ module hrm_config #(
         .wdata(cfg_wdata),
         .wstrb(cfg_wstrb),
         .value(pause_enable)
-    );
-
-    // flow control per priority, lossless after reset as in release 1.0 (design review finding E1, after the freeze)
-    hrm_config_register #(.WIDTH(8), .RESET(8'hff)) u_pfc_enable (
-        .axi_clk(axi_clk),
-        .axi_rst_n(axi_rst_n),
-        .scan_en(scan_en),
-        .write(cfg_we && write_address == ADDRESS_PFC_ENABLE),
-        .wdata(cfg_wdata),
-        .wstrb(cfg_wstrb),
-        .value(pfc_enable)
     );
 
     hrm_config_register #(.WIDTH(26)) u_shared_size (
@@ -206,7 +193,6 @@ module hrm_config #(
         case (read_address)
             ADDRESS_CONTROL: config_rdata[0] = pause_enable;
             ADDRESS_ERRORS: config_rdata[3:0] = errors;
-            ADDRESS_PFC_ENABLE: config_rdata[7:0] = pfc_enable;
             ADDRESS_SHARED_SIZE: config_rdata[25:0] = shared_size;
             ADDRESS_RESERVE_SIZE: config_rdata[25:0] = reserve_size;
             ADDRESS_QUANTA: config_rdata[15:0] = quanta;

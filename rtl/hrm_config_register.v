@@ -1,6 +1,5 @@
 module hrm_config_register #(
-    parameter WIDTH = 26,
-    parameter [WIDTH-1:0] RESET = {WIDTH{1'b0}}
+    parameter WIDTH = 26
 ) (
     input axi_clk,
     input axi_rst_n,
@@ -31,7 +30,7 @@ module hrm_config_register #(
 
     always @(posedge gated_clk) begin
         if (!axi_rst_n)
-            value <= RESET;
+            value <= {WIDTH{1'b0}};
         else
             value <= next_value;
     end

@@ -15,9 +15,6 @@ module hrm_pause_port (
     // the port holds headroom bytes
     input headroom_busy,
 
-    // flow control per priority: a pair whose bit is clear wants no pause, and resumes when its lock allows
-    input [7:0] pfc_enable,
-
     output reg [7:0] pause
 );
 
@@ -40,7 +37,7 @@ generate
 
         assign locked[index] = current != 3'd0;
         assign target_next[index] = (command && prio == PRIO_ID) ? set : target[index];
-        assign wanted[index] = pfc_enable[index] && (target_next[index] || headroom_busy);
+        assign wanted[index] = target_next[index] || headroom_busy;
         assign change[index] = counted == 3'd0 && wanted[index] != pause[index];
         assign count_next[index*3 +: 3] = change[index] ? lock_load : counted;
     end

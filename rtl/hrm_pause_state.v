@@ -15,9 +15,6 @@ module hrm_pause_state (
     // ports holding headroom bytes
     input [15:0] headroom_busy,
 
-    // flow control per priority, as stage P sees it
-    input [7:0] pfc_enable,
-
     // pause states, port p at bits p*8 +: 8
     output [127:0] pause
 );
@@ -42,7 +39,6 @@ generate
             .lock_tick(lock_tick),
             .lock_load(lock_load),
             .headroom_busy(headroom_busy[port]),
-            .pfc_enable(pfc_enable),
             .pause(pause[port*8 +: 8])
         );
     end

@@ -36,7 +36,6 @@ module hrm_pipe #(
     input [25:0] pool_size,
     input [15:0] quanta,
     input pause_enable,
-    input [7:0] pfc_enable,
     input [2:0] lock_ticks,
 
     // block timers, clk
@@ -125,16 +124,6 @@ wire issue_valid;
 wire [3:0] issue_port;
 wire [7:0] issue_xoff;
 wire [15:0] issue_quanta;
-
-// Flow control per priority. Stage A reads the register itself, and stage P a copy two clocks behind it, so
-// that an update is admitted and paused under one value (design review finding E1, after the freeze).
-reg [7:0] pfc_enable_w;
-reg [7:0] pfc_enable_p;
-
-always @(posedge clk) begin
-    pfc_enable_w <= pfc_enable;
-    pfc_enable_p <= pfc_enable_w;
-end
 
 // register reads
 wire [31:0] lookup_rdata;
@@ -292,7 +281,6 @@ hrm_stage_a u_stage_a (
     .pool_size(pool_size),
     .reserve_size(reserve_size),
     .others_borrow(others_borrow),
-    .pfc_enable(pfc_enable),
     .shared_usage(shared_usage),
     .a_word(a_word),
     .w_valid(w_valid),
@@ -350,7 +338,6 @@ hrm_pause_state u_pause_state (
     .lock_tick(lock_tick),
     .lock_ticks(lock_ticks),
     .headroom_busy(headroom_busy),
-    .pfc_enable(pfc_enable_p),
     .pause(pause)
 );
 

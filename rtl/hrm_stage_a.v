@@ -32,9 +32,6 @@ module hrm_stage_a (
     input [29:0] others_borrow,
     output reg [27:0] shared_usage,
 
-    // flow control per priority: a priority whose bit is clear is lossy and never takes headroom
-    input [7:0] pfc_enable,
-
     // word before the update, also for counter reads
     output [63:0] a_word,
 
@@ -88,8 +85,7 @@ wire headroom_fits = !port_room[21];
 
 wire to_min = min_fits;
 wire to_shared = !min_fits && shared_fits;
-wire lossless = pfc_enable[a_prio];
-wire to_headroom = !min_fits && !shared_fits && headroom_fits && lossless;
+wire to_headroom = !min_fits && !shared_fits && headroom_fits;
 
 // release differences, each with its compare as the sign
 wire [20:0] left_headroom = {1'b0, pair_headroom} - {7'd0, a_bytes};

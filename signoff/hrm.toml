@@ -1,4 +1,4 @@
-include = ["signoff/hrm.limits.toml", "signoff/hrm.eco.toml"]
+include = "signoff/hrm.limits.toml"
 design = "design.json"
 
 # axi_clk is divided from clk outside the block with its rising edges on every second clk edge
@@ -6,15 +6,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/hrm.v"
-def = "build/flow/results/9_eco.def"
+def = "build/flow/results/8_route.def"
 gds = "build/flow/results/hrm.gds"
-
-# release 1.1 is release 1.0's routed database, rebuilt by release 1.0's own flow, changed by the ECO stage; the
-# cells that it removes are listed in signoff/hrm.eco.toml
-[frozen]
-start = "build/base/src/build/flow/results/8_route.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO stage removes the logic that the change leaves without loads, and moves no base cell"
 
 [[mode]]
 name = "func"
@@ -77,10 +70,3 @@ workload = "test=workload"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole words, so address bits 1:0 are ignored, and no register is wider than 26 bits"
-
-# design.json may list twelve runs, all taken by release 1.0, so the flow control runs of release 1.1 stand here
-[[extra_bench]]
-top = "hrm_tb"
-files = ["model/hrm_model.sv", "tb/hrm_tb_bus.sv", "tb/hrm_tb.sv"]
-plusargs = ["+test=lossy_incast", "+test=pfc_write", "+test=pfc_mixed"]
-timescale = "1ns/1ps"

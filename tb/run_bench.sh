@@ -50,8 +50,7 @@ fi
 # testbench on the RTL, or on a copy of it changed by a sed script
 if [ $# -eq 0 ]; then
     set -- "+test=workload" "+test=incast" "+test=pools" "+test=pause_lock" "+test=axi" "+test=core_reset" \
-        "+test=axi_reset" "+test=full_range" "+test=headroom_port" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" \
-        "+test=lossy_incast" "+test=pfc_write" "+test=pfc_mixed"
+        "+test=axi_reset" "+test=full_range" "+test=headroom_port" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
 fi
 rtl=rtl
 obj=$build/obj
