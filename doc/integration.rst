@@ -7,44 +7,52 @@ needs to place it, connect it and time it. The ports and registers are in the
 Traunsee-HRM interface specification, and the behaviour behind them in the
 Traunsee-HRM specification.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 adds the register PFC_ENABLE at 0x0030 (bits 7:0, reset 0xFF),
-which enables flow control per priority. Its reset value keeps the behaviour
-of release 1.0, so a top that never writes it sees no change in function.
-The layout is release 1.0's routed database changed by an ECO, and the views
-compare with those of release 1.0 as follows.
+Release 1.2 is release 1.0's routed database changed by the ECO
+eco/pfc_enable. Its function is that of release 1.1, the register PFC_ENABLE
+at 0x0030 (bits 7:0, reset 0xFF), which enables flow control per priority.
+The reset value keeps the function of release 1.0, so a top that never writes
+the register sees release 1.0's function. The views compare with those of
+release 1.0 as follows.
 
 ==================  ==========================================================
 view                change from release 1.0
 ==================  ==========================================================
-``hrm.lef``         none; the abstract is identical
-``hrm_pins.csv``    none; pins, sides, layers and order are identical
-timing models       re-derived from the ECO'd layout; in run 11 the compared
-                    arcs of mode ``func`` moved by up to 21 ps (``upd0_valid``
-                    setup at SS, 114 to 135 ps; ``adm0_admit`` late delay at
-                    SS, 400 to 405 ps) and those of mode ``shift`` by up to
-                    63 ps (``scan_en`` setup against ``axi_clk`` at SS, 293 to
-                    230 ps), so chip timing must be run again with the
-                    release 1.1 models
-scan chains         72 flip-flops more: chains 0 to 4 hold 1,544 or 1,545,
-                    chains 5 to 7 hold 1,134 or 1,135
+``hrm.lef``         none; ``make check-abstract`` checks that the abstract
+                    equals release 1.0's
+``hrm_pins.csv``    none; ``make check-abstract`` checks that pins, sides,
+                    layers and order equal release 1.0's
+timing models       re-derived from the ECO'd layout, so chip timing must be
+                    run again with the release 1.2 models
+scan chains         the ECO's new flip-flops are inserted into the shortest
+                    chains of their clock (see Scan)
 ``hrm.v``,          the ECO'd netlist and its parasitics
 ``hrm.spef``
 ==================  ==========================================================
 
+.. figures of run 13 go here
+
+Release 1.1 had the same function and register, written into the RTL itself
+and brought into release 1.0's routed database by an earlier ECO. Release 1.2
+replaces it. Its patch of release 1.0's layout is made where the change enters
+release 1.0's netlist, and it is much smaller than release 1.1's.
+
 Views
 -----
 
-``make views`` writes the views of the routed block into build/flow/views/,
-and ``make check-views`` checks that they agree with each other.
+``make views`` writes the views of release 1.2, taken from the ECO'd layout,
+into build/eco/pfc_enable/views/, and ``make check-views`` checks that they
+agree with each other. ``make check-abstract`` checks that their abstract and
+pin order equal release 1.0's. Release 1.0's layout is built in build/flow by
+``make route`` (the routed database in build/flow/results/) and ``make gds``.
 
 ======================  ========================================================
 file                    content
 ======================  ========================================================
-``hrm.gds``             layout, in build/flow/results/; the register files are
-                        empty cells
+``hrm.gds``             layout, in build/eco/pfc_enable/results/ (``make
+                        eco-gds``); the register files are empty cells
 ``hrm.lef``             abstract: pins, M1 to M7 blocked over the whole block,
                         the M8 and M9 supply straps as pins
 ``hrm.v``               routed netlist without filler and tap cells
