@@ -26,8 +26,8 @@ view                change from release 1.0
                     layers and order equal release 1.0's
 timing models       re-derived from the ECO'd layout, so chip timing must be
                     run again with the release 1.2 models
-scan chains         the ECO's new flip-flops are inserted into the shortest
-                    chains of their clock (see Scan)
+scan chains         the ECO's new flip-flops are added to the chains (see
+                    Scan)
 ``hrm.v``,          the ECO'd netlist and its parasitics
 ``hrm.spef``
 ==================  ==========================================================
@@ -98,23 +98,24 @@ the views step corrects them in the same session:
 The load and the clock transition act only on cells and nets, which is why
 the tables are scaled by their derate and never by a larger ratio. The
 constant holds whatever a path adds beyond that derate, which only a register
-file can bring. No output path of the present netlist passes through a
-register file, so the constant is below 0.001 ps for every output.
+file can bring. No output path passes through a register file, so the
+constant is close to zero for every output.
+
+.. figures of run 13 go here
 
 Note that the timer adds the model pin's own capacitance to the load on the
 port, so the reference point of a clock-to-output table lies at 2 fF plus that
 capacitance. At that point the arcs differ from the block's own timing only
-by the timer's interpolation in its nominal tables. Over every output of the
-present layout, the late arcs lie 0.07 to 0.73 ps above the block's figures
-and the early arcs up to 0.53 ps below them, which is pessimistic in both
-cases.
+by the timer's interpolation in its nominal tables.
+
+.. figures of run 13 go here
 
 ``make check-views`` compares arcs of each model with the block's timing of
 the same paths. A further session of the timer reports those paths for
-each mode and corner into build/flow/reports/views/, under the conditions
-that the models are written in. The clock uncertainty is left out on both
-sides, because the top applies its own. A model fails when it is optimistic
-by more than 1 ps:
+each mode and corner into build/eco/pfc_enable/reports/views/, under the
+conditions that the models are written in. The clock uncertainty is left out
+on both sides, because the top applies its own. A model fails when it is
+optimistic by more than 1 ps:
 
 - a late clock-to-output delay or a setup time below the block's,
 - an early clock-to-output delay above the block's,
@@ -163,10 +164,13 @@ between the clocks, so a larger difference at the pins can break setup or
 hold inside the block, where the timing models cannot show it. Chip timing
 must check it as a skew between the two pins, for the edges that coincide.
 
-The block balances both trees from the north pins, with a mean insertion
-delay of 277 ps in the sign-off of run 11 (274 ps in run 10). The port budgets count from the
-mean clock arrival at the block's registers, so the top sees the block's
-insertion delay in the models' arcs.
+The block balances both trees from the north pins. The ECO keeps release
+1.0's trees and adds its new flip-flops and the clock gate of PFC_ENABLE at
+the leaves. Release 1.0 has a mean insertion delay of 274 ps (run 10). The
+port budgets count from the mean clock arrival at the block's registers, so
+the top sees the block's insertion delay in the models' arcs.
+
+.. figures of run 13 go here
 
 Resets
 ------
@@ -200,15 +204,20 @@ In mode ``shift`` both clocks run at 10,000 ps. ``scan_en`` is high while the
 chains shift and low in the capture cycle, and it must be low in mode
 ``func``. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
 ``SDFHx1`` has only an inverted output, so a chain may invert along its
-length. The lengths below are those of build/flow/reports/scan_chains.rpt,
-which also gives the order of each chain.
+length. The order of each chain of release 1.2 is in
+build/eco/pfc_enable/reports/scan_chains.rpt, and that of release 1.0 in
+build/flow/reports/scan_chains.rpt. The ECO inserts each new flip-flop into
+a shortest chain of its clock, so the chains of one clock stay within one
+flip-flop of each other.
 
-========  ===========  ================
-chains    clock        flip-flops
-========  ===========  ================
-0 to 4    ``clk``      1,544 or 1,545
-5 to 7    ``axi_clk``  1,134 or 1,135
-========  ===========  ================
+========  ===========  ===========================
+chains    clock        flip-flops in release 1.0
+========  ===========  ===========================
+0 to 4    ``clk``      1,532 each
+5 to 7    ``axi_clk``  1,132 each
+========  ===========  ===========================
+
+.. figures of run 13 go here
 
 In the mode ``shift`` models, the arcs of ``scan_in[i]`` and ``scan_out[i]``
 are related to the clock of chain i, and ``scan_en`` has setup and hold arcs
@@ -228,12 +237,14 @@ Power
 -----
 
 The block's supply pins are its M9 straps, with the M8 straps below them,
-for ``VDD`` and ``VSS``. The block's own static drop is 2.21% of the supply
-on the worst rail with every M9 strap fed (runs 10 and 11), against the
-specification's 3% for the chip. The
-top's own drop adds to it, so the top has about 0.8% left between its bumps
-and the block's straps. The register files are counted at the
-specification's 1.5 mW each on top of their Liberty power.
+for ``VDD`` and ``VSS``. The block's own static drop in release 1.0 is
+2.21% of the supply on the worst rail with every M9 strap fed (run 10),
+against the specification's 3% for the chip. The top's own drop adds to it,
+so the top has about 0.8% left between its bumps and the block's straps. The
+register files are counted at the specification's 1.5 mW each on top of their
+Liberty power.
+
+.. figures of run 13 go here
 
 Register files
 --------------
