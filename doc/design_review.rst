@@ -173,10 +173,12 @@ The run names in the last column are runs of the top-level testbench
        dropped where it would have gone to headroom, and such a pair wants
        no pause, neither from its target nor from the headroom flag. Stage P
        reads a copy two clocks behind stage A, so an update is admitted and
-       paused under one value. The RTL was changed after the freeze for this
-       finding.
-     - bench runs ``test=lossy_incast`` (the failing case; fails on release
-       1.0's RTL, passes on 1.1's), ``test=pfc_write`` (the register written
-       mid-traffic on paused, locked and headroom-holding pairs, and after
-       each reset) and ``test=pfc_mixed`` (lossy and lossless priorities
-       mixed under incast on every pipeline), and the record of run 11
+       paused under one value. The fix is the ECO eco/pfc_enable on the
+       frozen release 1.0, whose RTL in rtl/ is left unchanged.
+     - three of the ECO's twelve bench runs, ``test=lossy_incast`` (the
+       failing case, which fails on release 1.0's RTL and passes on the
+       patched RTL), ``test=pfc_write`` (the register written mid-traffic on
+       paused, locked and headroom-holding pairs, and after each reset) and
+       ``test=pfc_mixed`` (lossy and lossless priorities mixed under incast
+       on every pipeline), and the ECO's layout sign-off by
+       signoff/hrm_pfc.toml
