@@ -44,9 +44,9 @@ Views
 
 ``make views`` writes the views of release 1.2, taken from the ECO'd layout,
 into build/eco/pfc_enable/views/, and ``make check-views`` checks that they
-agree with each other. ``make check-abstract`` checks that their abstract and
-pin order equal release 1.0's. Release 1.0's layout is built in build/flow by
-``make route`` (the routed database in build/flow/results/) and ``make gds``.
+agree with each other. Release 1.0's layout is built in build/flow by ``make
+route``, which writes the routed database, and ``make gds``, which writes
+``hrm.gds``, both in build/flow/results/.
 
 ======================  ========================================================
 file                    content
