@@ -14,7 +14,7 @@ source $::env(ECO_PATCH_TCL)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set log [open $reports/9_eco_changes.rpt w]
+set log [open $reports/eco_changes.rpt w]
 
 # names as the base database holds them: hierarchical names keep their brackets escaped
 proc find_object {kind name} {
@@ -374,9 +374,9 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
-report_stage_timing 9_1_eco_patched
+report_stage_timing eco_patched
 
 # The register files' read data feeds stage A's new logic, while the paths into them have over 700 ps to spare.
 # Where paths from a register file miss, its clock buffer takes its clock one level further up the tree.
@@ -442,7 +442,7 @@ proc reroute {} {
     global reports
     legalize
     global_connect
-    global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
     estimate_parasitics -global_routing
 }
 
@@ -463,7 +463,7 @@ for {set round 1} {$round <= 3} {incr round} {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_placing_again
 reroute
-report_stage_timing 9_2_eco_repaired
+report_stage_timing eco_repaired
 puts "eco: repair added $repair_cells cells"
 
 dict for {master count} $removed_masters {
@@ -511,5 +511,5 @@ close $report
 puts "eco: chains [join $lines {; }]"
 close $log
 
-write_db $results/9_1_eco.odb
-write_def $results/9_1_eco.def
+write_db $results/7_groute.odb
+write_def $results/7_groute.def

@@ -1,11 +1,27 @@
-"""Functional patch of a routed netlist towards a new synthesis.
+"""Functional patch of a routed netlist towards a new synthesis, made where the change enters.
 
 Both netlists are simulated with the same random values on their sources
 (input ports, register outputs by register name, register file outputs).
 An endpoint (register input, clock gate enable, register file input, output
-port) whose value differs has changed. Its fan-in cone in the new netlist is
-walked back until a net that simulates equal to a net of the base, and only
-the gates passed on the way are added. The result is a JSON patch that
+port) whose value differs has changed. A signal of the new logic is a net of
+the new netlist that is constant while the new registers hold all zeros or
+all ones, one of which is their reset value and gives the old function: a
+new register, or the multiplexer that selects one of its bits. For each
+changed endpoint, the cheapest such signal is brought into the base at one
+of these places, tried in this order:
+
+- a whole base net, by one AND or OR gate;
+- where the new netlist combines the signal in one gate with values that
+  the base has, the base nets of those values, forced at the cells that
+  reach only what that gate reaches, or one multiplexer on the output of
+  the cell that reads them all;
+- one base net that, while the signal is disabled, must carry what another
+  base net carries, by one multiplexer;
+- two base nets read by one cell.
+
+A place must make the endpoint equal to the new netlist, and no endpoint
+that agreed may come to differ. Only endpoints that no place mends take
+their fan-in cone from the new netlist. The result is a JSON patch that
 flow/eco.tcl applies to the routed database.
 
 The simulation selects the patch; equivalence of the patched netlist with the
@@ -15,6 +31,7 @@ RTL proves it.
 import argparse
 import fnmatch
 import gzip
+import heapq
 import json
 import random
 import re
@@ -472,19 +489,10 @@ def main():
     # a difference joins the choosing set, and the patch is chosen again
     values = source_values(sorted(keys, key=str), args.seed)
     used_slots = 0
-    for refinement in range(1, 5):
+    for refinement in range(1, 7):
         counterexamples = []
         base_signal = simulate(base, base_sources, values)
         new_signal = simulate(new, new_sources, values)
-
-        # the new registers at all zeros and at all ones, one of which gives the base's function for most changes
-        added_sources = [key for key in keys - base_keys if key[0] == "reg"]
-        neutral_signals = []
-        for level in (0, MASK):
-            held = dict(values)
-            for key in added_sources:
-                held[key] = level
-            neutral_signals.append(simulate(new, new_sources, held))
 
         added = sorted((key for key in new_endpoints if key not in base_endpoints), key=str)
         removed = sorted((key for key in base_endpoints if key not in new_endpoints), key=str)
@@ -504,71 +512,18 @@ def main():
             elif kind == "icg" and ("icg", name) in added:
                 new_sequential[name] = "icg"
 
-        source_nets = set(base_sources)
-
-        # rounds of replacement, each on the base as patched so far: first a gate at the latest net whose new function
-        # is its old one combined with a signal of the new registers, then the nets where the change enters, until a
-        # round mends no more endpoints
+        # gates where the change enters, then copies of the new netlist's cones for the endpoints that no gate mends
         patch = Patch(base, new, library, args.prefix, new_sequential)
-        design, sources, signal = base, base_sources, base_signal
-        forbidden = set()
-        substitutions = {}
-        neutral_index = defaultdict(list)
-        for neutral in neutral_signals:
-            for net, value in neutral.items():
-                if new_signal[net] != value and entropy_ok(value):
-                    neutral_index[value].append(net)
-        # nets that an unchanged endpoint reads keep their structure, so that the paths of unchanged logic keep
-        # their timing
-        unchanged = [base_endpoints[key] for key in base_endpoints if key in new_endpoints and key not in changed_at_start]
-        forbidden |= fan_in(base, unchanged, library)
-        print(f"eco_patch: {len(forbidden)} base nets feed unchanged endpoints and stay as they are")
-        previous_left = len(changed_at_start)
-        for mode in ("entry",):
-            for round_number in range(1, 9):
-                equal_before = {key for key in base_endpoints if key in new_endpoints
-                                and signal[endpoint_net(design, base_endpoints, key)] == new_signal[new_endpoints[key]]}
-                differing = [endpoint_net(design, base_endpoints, key) for key in changed_at_start
-                             if key not in equal_before]
-                mark = patch.mark()
-                for attempt in range(6):
-                    added_now = replace_round(args, patch, design, signal, sources, new, library, new_sources,
-                                              new_signal, neutral_signals, new_sequential, forbidden, mode,
-                                              differing, neutral_index)
-                    trial, trial_sources = patch.applied(base_sources)
-                    trial_signal = simulate(trial, trial_sources, values)
-                    harmed = [key for key in equal_before
-                              if trial_signal[endpoint_net(trial, base_endpoints, key)] != new_signal[new_endpoints[key]]]
-                    if not harmed:
-                        break
-                    blamed = fan_in(trial, [endpoint_net(trial, base_endpoints, key) for key in harmed], library)
-                    guilty = {target for target, net in added_now.items() if net in blamed}
-                    if not guilty:
-                        raise SystemExit("eco_patch: endpoints disturbed that no replaced net feeds")
-                    forbidden |= guilty
-                    patch.restore(mark)
-                else:
-                    raise SystemExit("eco_patch: no replacement set left the mended endpoints alone")
-                left = [key for key in changed_at_start
-                        if trial_signal[endpoint_net(trial, base_endpoints, key)] != new_signal[new_endpoints[key]]]
-                if not added_now or len(left) >= previous_left:
-                    patch.restore(mark)
-                    break
-                substitutions.update(added_now)
-                design, sources, signal = trial, trial_sources, trial_signal
-                print(f"eco_patch: {mode} round {round_number}, {len(added_now)} nets replaced with "
-                      f"{len(patch.cells) - mark[0]} gates after {attempt + 1} attempts, {len(left)} changed endpoints left")
-                previous_left = len(left)
-                if not left:
-                    break
-
-        # endpoints that the replacements did not mend get their cone from the new netlist
-        replaced_cells = len(patch.cells)
-        remaining = [key for key in changed_at_start
-                     if signal[endpoint_net(design, base_endpoints, key)] != new_signal[new_endpoints[key]]]
-        copy_cones(patch, design, signal, remaining, new, new_signal, new_sources, new_endpoints, new_sequential,
-                   library, base_endpoints, source_nets)
-        add_sequential(patch, design, signal, new, new_signal, new_sources, new_sequential, library, source_nets)
+        gates = entry_rounds(patch, base_sources, values, new, new_signal, new_sources, new_endpoints, base_endpoints,
+                             changed_at_start, new_sequential, library)
+        gate_cells = len(patch.cells)
+        design, sources = patch.applied(base_sources)
+        signal = simulate(design, sources, values)
+        remaining = [key for key in sorted(new_endpoints, key=str) if key in base_endpoints
+                     and signal[endpoint_net(design, base_endpoints, key)] != new_signal[new_endpoints[key]]]
+        copier = Copier(patch, design, signal, new, new_signal, new_sources, new_sequential, library)
+        copy_cones(patch, design, copier, remaining, new_endpoints)
+        add_sequential(patch, copier, new, new_sources, new_sequential, library)
 
         # the patched base must now simulate equal to the new netlist at every endpoint, on the vectors that chose the
         # patch and on eight sets that it has not seen
@@ -593,7 +548,8 @@ def main():
         "vectors": VECTORS,
         "changed_endpoints": [list(key) for key in changed_at_start],
         "added_endpoints": [list(key) for key in added],
-        "replaced_nets": sorted(substitutions),
+        "entry_gates": gates,
+        "copied_endpoints": patch.copied_endpoints,
         "cells": patch.cells,
         "sequential": patch.sequential,
         "nets": sorted(patch.nets),
@@ -604,9 +560,11 @@ def main():
         json.dump(result, handle, indent=1)
     write_tcl(args.tcl, result)
     print(f"eco_patch: {len(changed_at_start)} endpoints changed, {len(added)} added")
-    print(f"eco_patch: {len(substitutions)} base nets replaced with {replaced_cells} gates, "
-          f"{len(patch.cells) - replaced_cells} gates copied for the rest, {len(patch.sequential)} registers "
+    print(f"eco_patch: {len(gates)} base nets gated with {gate_cells} cells, {len(patch.copied_endpoints)} endpoints "
+          f"take a copied cone with {len(patch.cells) - gate_cells} cells, {len(patch.sequential)} registers "
           f"and clock gates added, {len(patch.reconnect)} pins reconnected")
+    for master in sorted(masters):
+        print(f"eco_patch: {masters[master]:6d} {master}")
     for key in mismatched[:20]:
         print("eco_patch: still differs:", " ".join(str(part) for part in key))
     if mismatched:
@@ -785,258 +743,772 @@ def reference(net, prefix):
     return ["new", net] if net.startswith(prefix) else ["base", net]
 
 
-def replace_round(args, patch, design, signal, sources, new, library, new_sources, new_signal, neutral_signals,
-                  new_sequential, forbidden, mode, differing, neutral_index):
-    by_value, every = value_index(design, signal, sources, library, set(), all_roots=True)
-    substitutions = {}
-    order = topological(new, new_sources)
-
-    def matched(net):
-        value = new_signal[net]
-        return entropy_ok(value) and value in by_value
-
-    # nets downstream of a net replaced in this round carry the new function, so they no longer stand for the old
-    disturbed = set()
-
-    def forward(net):
-        cone = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in cone:
-                continue
-            cone.add(current)
-            for load, _ in design.loads.get(current, []):
-                master, pins = design.instances[load]
-                if library[master]["kind"] != "comb":
-                    continue
-                stack += [pins[pin] for pin in library[master]["outputs"] if pin in pins]
-        return cone
-
-    def available(net):
-        source = new_sources.get(net)
-        if source is not None and new.driver[net][0] in new_sequential:
-            return patch.sequential_output(*new.driver[net])
-        if matched(net) and by_value[new_signal[net]] not in disturbed:
-            return reference(by_value[new_signal[net]], patch.prefix)
-        return None
-
-    # where the change enters: a gate whose output differs from every net of the design and, with the new
-    # registers held, equals one. Its inputs exist, are new registers or come from a small cone of new logic, and
-    # nothing upstream of it was replaced in this round. Every copy of the old function is replaced at all of its
-    # loads, and its complement through an inverter.
-    tainted = set()
-    copies = {}
-
-    def cost(net, budget):
-        if available(net) is not None:
-            return 0
-        if net in tainted or net not in new.driver or new.driver[net][0] == "<port>" or net in new_sources:
-            return budget + 1
-        master, pins = new.instances[new.driver[net][0]]
-        total = 1
-        for input_pin in library[master]["inputs"]:
-            total += cost(pins[input_pin], budget - total)
-            if total > budget:
-                return budget + 1
-        return total
-
-    def materialize(net):
-        ref = available(net)
-        if ref is not None:
-            return ref
-        if net in copies:
-            return copies[net]
-        name, pin = new.driver[net]
-        master, pins = new.instances[name]
-        output = patch.net(f"{name}/{pin}")
-        copies[net] = output
-        connections = {pin: output}
-        for input_pin in library[master]["inputs"]:
-            connections[input_pin] = materialize(pins[input_pin])
-        patch.copy_gate(name, connections)
-        return output
-
-    def replaceable(target):
-        if target in forbidden or target in substitutions or target in sources or target in disturbed:
-            return False
-        if target.startswith(patch.prefix):
-            return False
-        return all(not load.startswith(patch.prefix) for load, _ in design.loads.get(target, []))
-
-    if mode == "late":
-        late_round(patch, design, signal, sources, new, library, new_signal, differing, neutral_index, order,
-                   matched, cost, materialize, replaceable, forward, disturbed, substitutions)
-        return substitutions
-
-    for name in order:
-        master, pins = new.instances[name]
-        cell = library[master]
-        inputs = [pins[input_pin] for input_pin in cell["inputs"]]
-        for pin in cell["outputs"]:
-            net = pins.get(pin)
-            if net is None or matched(net):
-                continue
-            if any(input_net in tainted for input_net in inputs):
-                tainted.add(net)
-                continue
-            if sum(cost(input_net, 24) for input_net in inputs) > 24:
-                continue
-            for neutral in neutral_signals:
-                value = neutral[net]
-                if not entropy_ok(value):
-                    continue
-                targets = [(target, False) for target in sorted(every.get(value, ()))]
-                targets += [(target, True) for target in sorted(every.get(value ^ MASK, ()))]
-                if not targets or not all(replaceable(target) for target, _ in targets):
-                    continue
-                # an input taken from downstream of a replaced net would close a loop
-                cones = [forward(target) for target, _ in targets]
-                saved, saved_copies = patch.mark(), dict(copies)
-                connections = {input_pin: materialize(pins[input_pin]) for input_pin in cell["inputs"]}
-                used = list(connections.values()) + [ref for added in patch.cells[saved[0]:]
-                                                     for ref in added["pins"].values()]
-                if any(ref[1] in cone for ref in used for cone in cones):
-                    patch.restore(saved)
-                    copies.clear()
-                    copies.update(saved_copies)
-                    continue
-                output = patch.net(f"{name}/{pin}")
-                connections[pin] = output
-                patch.copy_gate(name, connections)
-                tainted.add(net)
-                inverse = None
-                for target, inverted in targets:
-                    driven = output
-                    if inverted:
-                        if inverse is None:
-                            inverse = patch.net(f"inverse of {name}/{pin}")
-                            patch.cells.append({"name": f"{patch.prefix}inv_{inverse[1]}",
-                                                "master": "INVx1_ASAP7_75t_R", "from": "inverter",
-                                                "pins": {"A": output, "Y": inverse}})
-                        driven = inverse
-                    substitutions[target] = driven[1]
-                    for load, load_pin in design.loads[target]:
-                        patch.reconnect.append({"inst": load, "pin": load_pin, "net": driven})
-                for cone in cones:
-                    disturbed.update(cone)
-                break
-    return substitutions
-
-
 GATES = {
     "and": ("AND2x2_ASAP7_75t_R", lambda x, side: x & side),
     "or": ("OR2x2_ASAP7_75t_R", lambda x, side: x | side),
     "and_not": ("AND2x2_ASAP7_75t_R", lambda x, side: x & (side ^ MASK)),
     "or_not": ("OR2x2_ASAP7_75t_R", lambda x, side: x | (side ^ MASK)),
 }
+SIDE_COST_LIMIT = 24
+SIDE_CANDIDATES = 24
+NET_CANDIDATES = 400
 
 
-def late_round(patch, design, signal, sources, new, library, new_signal, differing, neutral_index, order, matched,
-               cost, materialize, replaceable, forward, disturbed, substitutions):
-    # side signals: nets of the new netlist that follow from the new registers through a small cone
-    side = {}
-    for name in order:
-        master, pins = new.instances[name]
-        for pin in library[master]["outputs"]:
-            net = pins.get(pin)
-            if net is None or matched(net) or not entropy_ok(new_signal[net]):
-                continue
-            if cost(net, 8) <= 8:
-                side.setdefault(new_signal[net], net)
-    sides = sorted(side.items(), key=lambda item: item[1])
+class Copier:
+    """Nets of the new netlist as nets of the patched base: a base net of equal value, its inverse, a new register's
+    output, or a copy of the driving gate."""
 
-    # base nets from the endpoints back, nearest first: the latest net whose new function is its old one combined
-    # with a side signal takes one gate
-    seen = set()
-    queue = list(differing)
-    while queue:
-        net = queue.pop(0)
-        if net in seen:
-            continue
-        seen.add(net)
-        driver = design.driver.get(net)
-        if driver is None or driver[0] == "<port>" or net in sources:
-            continue
-        master, pins = design.instances[driver[0]]
-        if library[master]["kind"] != "comb":
-            continue
-        found = None
-        if replaceable(net) and signal[net] in neutral_index:
-            for candidate in neutral_index[signal[net]]:
-                wanted = new_signal[candidate]
-                for value, side_net in sides:
-                    for kind, (gate, function) in GATES.items():
-                        if function(signal[net], value) == wanted:
-                            found = (kind, side_net)
-                            break
-                    if found:
-                        break
-                if found:
-                    break
-        if found:
-            kind, side_net = found
-            cone = forward(net)
-            side_ref = materialize(side_net)
-            if kind.endswith("_not"):
-                inverse = patch.net(f"inverse of {side_net}")
-                patch.cells.append({"name": f"{patch.prefix}inv_{inverse[1]}", "master": "INVx1_ASAP7_75t_R",
-                                    "from": "inverter", "pins": {"A": side_ref, "Y": inverse}})
-                side_ref = inverse
-            output = patch.net(f"{kind} of {net} and {side_net}")
-            gate = GATES[kind][0]
-            patch.cells.append({"name": f"{patch.prefix}{kind}_{output[1]}", "master": gate, "from": kind,
-                                "pins": {"A": reference(net, patch.prefix), "B": side_ref, "Y": output}})
-            substitutions[net] = output[1]
-            for load, load_pin in design.loads[net]:
-                patch.reconnect.append({"inst": load, "pin": load_pin, "net": output})
-            disturbed.update(cone)
-            continue
-        queue += [pins[pin] for pin in library[master]["inputs"] if pin in pins]
+    def __init__(self, patch, design, signal, new, new_signal, new_sources, new_sequential, library):
+        self.patch, self.new, self.new_signal, self.new_sources = patch, new, new_signal, new_sources
+        self.new_sequential, self.library = new_sequential, library
+        self.by_value = value_index(design, signal, {}, library, set())
+        self.resolved = {}
+        self.inverted = getattr(patch, "inverted", {})
+        patch.inverted = self.inverted
+        self.costs = {}
 
+    def match(self, net):
+        if isinstance(net, tuple):
+            return "combined", net
+        value = self.new_signal[net]
+        driver = self.new.driver[net]
+        if net in self.new_sources and driver[0] in self.new_sequential:
+            return "register", driver
+        if entropy_ok(value) and value in self.by_value:
+            return "base", self.by_value[value]
+        if entropy_ok(value) and value ^ MASK in self.by_value:
+            return "inverse", self.by_value[value ^ MASK]
+        if net in self.new_sources:
+            raise ValueError(f"source {self.new_sources[net][0]} of the new netlist has no net in the base")
+        return None, driver
 
-def copy_cones(patch, design, signal, endpoints, new, new_signal, new_sources, new_endpoints, new_sequential,
-               library, base_endpoints, source_nets):
-    by_value = value_index(design, signal, {}, library, source_nets)
-    resolved = {}
-    inverted = {}
+    def cost(self, net):
+        # gates that a copy of the net needs, each counted once, cut off past the limit
+        return len(self.gates_for(net))
 
-    def resolve(net):
-        if net in resolved:
-            return resolved[net]
-        value = new_signal[net]
-        driver = new.driver[net]
-        source = new_sources.get(net)
-        if source is not None and driver[0] in new_sequential:
-            result = patch.sequential_output(*driver)
-        elif entropy_ok(value) and value in by_value:
-            result = reference(by_value[value], patch.prefix)
-        elif entropy_ok(value) and value ^ MASK in by_value:
-            other = by_value[value ^ MASK]
-            if other not in inverted:
-                output = patch.net(f"inverse of {other}")
-                patch.cells.append({"name": f"{patch.prefix}inv{len(inverted)}", "master": "INVx1_ASAP7_75t_R",
-                                    "from": "inverter", "pins": {"A": reference(other, patch.prefix), "Y": output}})
-                inverted[other] = output
-            result = inverted[other]
-        elif source is not None:
-            raise ValueError(f"source {source[0]} of the new netlist has no net in the base")
+    def gates_for(self, net):
+        if net in self.costs:
+            return self.costs[net]
+        self.costs[net] = frozenset(range(SIDE_COST_LIMIT + 1))
+        kind, found = self.match(net)
+        if kind == "combined" and net[0] == "not":
+            gates = frozenset({net} | self.gates_for(net[1]))
+        elif kind == "combined":
+            gates = frozenset({net} | self.gates_for(net[1]) | self.gates_for(net[2]))
+        elif kind in ("register", "base"):
+            gates = frozenset()
+        elif kind == "inverse":
+            gates = frozenset() if found in self.inverted else frozenset([("inverse", found)])
         else:
-            name, pin = driver
-            master, pins = new.instances[name]
-            output = patch.net(f"{name}/{pin}")
-            resolved[net] = output
-            connections = {pin: output}
-            for input_pin in library[master]["inputs"]:
-                connections[input_pin] = resolve(pins[input_pin])
-            patch.copy_gate(name, connections)
-            return output
-        resolved[net] = result
+            name, pin = found
+            master, pins = self.new.instances[name]
+            gates = {name}
+            for input_pin in self.library[master]["inputs"]:
+                gates |= self.gates_for(pins[input_pin])
+                if len(gates) > SIDE_COST_LIMIT:
+                    gates = set(range(SIDE_COST_LIMIT + 1))
+                    break
+            gates = frozenset(gates)
+        self.costs[net] = gates
+        return gates
+
+    def reads_new_register(self, net):
+        memo = self.__dict__.setdefault("reads_memo", {})
+        if net not in memo:
+            memo[net] = True
+            kind, found = self.match(net)
+            if kind in ("base", "inverse"):
+                memo[net] = False
+            elif kind is None:
+                master, pins = self.new.instances[found[0]]
+                memo[net] = any(self.reads_new_register(pins[pin]) for pin in self.library[master]["inputs"])
+        return memo[net]
+
+    def register_free_partners(self, register):
+        # new nets that read no new register and meet the register, or its inverse, in one gate
+        partners = []
+        reached = [register]
+        for net in reached:
+            for name, _ in self.new.loads.get(net, ()):
+                master, pins = self.new.instances[name]
+                cell = self.library[master]
+                if cell["kind"] != "comb":
+                    continue
+                if len(cell["inputs"]) == 1:
+                    reached += [pins[pin] for pin in cell["outputs"] if pin in pins]
+                    continue
+                for pin in cell["inputs"]:
+                    other = pins[pin]
+                    if other in reached or other in partners or self.match(other)[0] is not None:
+                        continue
+                    if not self.reads_new_register(other) and self.cost(other) <= 8:
+                        partners.append(other)
+        return partners
+
+    def support(self, net, seen=None):
+        # the base nets that a copy of the net reads
+        seen = set() if seen is None else seen
+        if net in seen:
+            return set()
+        seen.add(net)
+        kind, found = self.match(net)
+        if kind == "combined":
+            return set().union(*(self.support(part, seen) for part in net[1:]))
+        if kind == "register":
+            return set()
+        if kind in ("base", "inverse"):
+            return {found}
+        master, pins = self.new.instances[found[0]]
+        result = set()
+        for input_pin in self.library[master]["inputs"]:
+            result |= self.support(pins[input_pin], seen)
         return result
 
-    patch.resolve = resolve
+    def resolve(self, net):
+        if net in self.resolved:
+            return self.resolved[net]
+        patch = self.patch
+        kind, found = self.match(net)
+        if kind == "combined" and net[0] == "not":
+            output = patch.net(f"inverse of {net[1]}")
+            patch.cells.append({"name": f"{patch.prefix}inv_{output[1]}", "master": "INVx1_ASAP7_75t_R",
+                                "from": "inverter", "pins": {"A": self.resolve(net[1]), "Y": output}})
+            result = output
+        elif kind == "combined":
+            operator, first, second = net
+            output = patch.net(f"{operator} of {first} and {second}")
+            patch.cells.append({"name": f"{patch.prefix}{operator}_{output[1]}", "master": GATES[operator][0],
+                                "from": operator, "pins": {"A": self.resolve(first), "B": self.resolve(second),
+                                                           "Y": output}})
+            result = output
+        elif kind == "register":
+            result = patch.sequential_output(*found)
+        elif kind == "base":
+            result = reference(found, patch.prefix)
+        elif kind == "inverse":
+            if found not in self.inverted:
+                output = patch.net(f"inverse of {found}")
+                patch.cells.append({"name": f"{patch.prefix}inv{len(self.inverted)}", "master": "INVx1_ASAP7_75t_R",
+                                    "from": "inverter", "pins": {"A": reference(found, patch.prefix), "Y": output}})
+                self.inverted[found] = output
+            result = self.inverted[found]
+        else:
+            name, pin = found
+            master, pins = self.new.instances[name]
+            output = patch.net(f"{name}/{pin}")
+            self.resolved[net] = output
+            connections = {pin: output}
+            for input_pin in self.library[master]["inputs"]:
+                connections[input_pin] = self.resolve(pins[input_pin])
+            patch.copy_gate(name, connections)
+            return output
+        self.resolved[net] = result
+        return result
+
+
+def propagate(design, signal, position, net, value, compiled, within=None):
+    # the nets that change downstream when one net takes another value, only inside a cone if one is given
+    library = design.library
+    changed = {net: value}
+    heap = []
+    queued = set()
+
+    def enqueue(source):
+        for load, _ in design.loads.get(source, ()):
+            if load in position and load not in queued:
+                if within is not None and within.isdisjoint(design.outputs[load]):
+                    continue
+                queued.add(load)
+                heapq.heappush(heap, (position[load], load))
+
+    enqueue(net)
+    while heap:
+        _, name = heapq.heappop(heap)
+        master, pins = design.instances[name]
+        cell = library[master]
+        inputs = [changed.get(pins[pin], signal.get(pins[pin])) for pin in cell["inputs"]]
+        for pin, function in cell["outputs"].items():
+            output = pins.get(pin)
+            if output is None:
+                continue
+            key = (master, pin)
+            if key not in compiled:
+                compiled[key] = compile_function(function, cell["inputs"])
+            result = compiled[key](inputs)
+            if result != changed.get(output, signal[output]):
+                changed[output] = result
+                enqueue(output)
+    return changed
+
+
+def sibling_nets(new, side, copier, every, library):
+    """Base nets of the values that the new netlist combines, in one gate, with a signal of its own logic: where the
+    change enters, these are the nets to gate."""
+    result = set()
+    reached = [side]
+    index = 0
+    while index < len(reached):
+        net = reached[index]
+        index += 1
+        for name, _ in new.loads.get(net, ()):
+            master, pins = new.instances[name]
+            cell = library[master]
+            if cell["kind"] != "comb":
+                continue
+            inputs = [pins[input_pin] for input_pin in cell["inputs"]]
+            if len(inputs) == 1:
+                # through buffers and inverters
+                reached += [pins[pin] for pin in cell["outputs"] if pin in pins]
+                continue
+            for input_net in inputs:
+                kind, _ = copier.match(input_net)
+                if kind in ("base", "inverse"):
+                    value = copier.new_signal[input_net]
+                    result.update(every.get(value, ()))
+                    result.update(every.get(value ^ MASK, ()))
+    return result
+
+
+def search_gate(context, key, target, difference, cone, sides, copier, looped_by_side, siblings_of, every):
+    """The cheapest signal of the new logic that mends an endpoint, and where it goes: one gate on a whole net that
+    mends the endpoint alone, else gates on two nets where one cell reads them, which together mend it, else one
+    gate on the pins of one cell that mends part of the difference. Nothing that agreed may come to differ."""
+    design, signal, sources, position, compiled, endpoint_keys, reference_value, ports, new_endpoint_keys = context
+    library = design.library
+    levels = defaultdict(list)
+    for side in sides:
+        levels[copier.cost(side)].append(side)
+    for cost in sorted(levels):
+        for mode in ("net", "entry", "mux", "cell pair"):
+            best = None
+            tried = 0
+            for side in levels[cost]:
+                side_value = copier.new_signal[side]
+                siblings = siblings_of(side)
+                if side not in looped_by_side:
+                    looped_by_side[side] = fan_in(design, copier.support(side), library)
+                looped = looped_by_side[side]
+                if mode == "mux":
+                    found = multiplexer_candidates(design, signal, position, cone, target, key, reference_value,
+                                                   side_value, difference, compiled, looped)
+                elif mode == "entry":
+                    found = entry_forcings(copier.new, side, copier, every, design, signal, position, cone, library,
+                                           compiled, endpoint_keys, new_endpoint_keys)
+                    found = [forcings for forcings in found if not any(net in looped for net, *_ in forcings)]
+                else:
+                    found = candidates(mode, design, signal, sources, position, ports, cone, looped, side_value,
+                                       difference, siblings)
+                for forcings in found:
+                    tried += 1
+                    if tried > NET_CANDIDATES:
+                        break
+                    if mode in ("net", "entry", "mux", "cell pair"):
+                        # the endpoint itself first, inside its own cone, and only then everything downstream
+                        local = apply_forcings(design, signal, position, forcings, compiled, within=cone)
+                        if local.get(target, signal[target]) != reference_value[key]:
+                            continue
+                    changed = apply_forcings(design, signal, position, forcings, compiled)
+                    gain = 0
+                    harm = 0
+                    fixed = 0
+                    for changed_net, changed_value in changed.items():
+                        for endpoint in endpoint_keys.get(changed_net, ()):
+                            before = signal[changed_net] ^ reference_value[endpoint]
+                            after = changed_value ^ reference_value[endpoint]
+                            # an endpoint that agreed must still agree; one that differs, and that other places
+                            # also feed, may differ elsewhere until they are gated too
+                            if not before:
+                                harm |= after
+                            gain += before.bit_count() - after.bit_count()
+                            fixed += before != 0 and after == 0
+                    if harm or gain <= 0:
+                        continue
+                    net = forcings[0][0]
+                    score = (fixed, gain, -len(forcings), position.get(design.driver.get(net, ("",))[0], -1))
+                    if best is None or score > best[0]:
+                        best = (score, side, [(net, loads, kind) for net, loads, kind, _ in forcings], changed, mode)
+            if best is not None:
+                if mode == "entry":
+                    best = as_multiplexer(best, design, signal, position, compiled, copier)
+                return best
+    return None
+
+
+def as_multiplexer(best, design, signal, position, compiled, copier):
+    """Entry forcings that all land on the pins of one cell, whose output then equals a base net while the signal is
+    disabled, are one gate on that output: the base net while disabled, the old output while enabled."""
+    score, side, forcings, changed, mode = best
+    cells = {load for _, loads, _ in forcings for load, _ in (loads or [(None, None)])}
+    if len(cells) != 1 or None in cells:
+        return best
+    cell = cells.pop()
+    outputs = design.outputs[cell]
+    if len(outputs) != 1:
+        return best
+    output = outputs[0]
+    side_value = copier.new_signal[side]
+    # the cell's output with the signal disabled in every vector
+    kinds = {kind for _, _, kind in forcings}
+    disabled_level = 1 if kinds <= {"or", "and_not"} else 0 if kinds <= {"or_not", "and"} else None
+    if disabled_level is None:
+        return best
+    held = dict(signal)
+    held[side] = MASK if disabled_level else 0
+    every_disabled = []
+    for net, loads, kind in forcings:
+        every_disabled.append((net, loads, kind, GATES[kind][1](signal[net], held[side])))
+    forced = apply_forcings(design, signal, position, every_disabled, compiled, within={output})
+    value = forced.get(output, signal[output])
+    for candidate, inverted in ((value, False), (value ^ MASK, True)):
+        base_net = copier.by_value.get(candidate)
+        if base_net is not None and base_net != output and not inverted:
+            kind = "mux_high" if disabled_level else "mux_low"
+            return score, side, [(output, None, (kind, base_net))], changed, mode
+    return best
+
+
+
+
+
+def candidates(mode, design, signal, sources, position, ports, cone, looped, side_value, difference, siblings):
+    # each candidate is a list of (net, load pins or None for every load, gate kind, value the loads then see)
+    choices = []
+    for net in sorted(cone):
+        if net in looped or ports.get(net) == "output" or net not in signal:
+            continue
+        if mode != "net" and net not in siblings:
+            continue
+        if net in sources and sources[net][0][0] == "clock":
+            continue
+        old = signal[net]
+        for kind, (_, function) in GATES.items():
+            value = function(old, side_value)
+            delta = value ^ old
+            if delta and delta & difference:
+                choices.append((net, kind, value, delta))
+    if mode == "net":
+        for net, kind, value, delta in choices:
+            if not difference & ~delta:
+                yield [(net, None, kind, value)]
+        return
+    if mode == "cone loads":
+        for net, kind, value, delta in choices:
+            loads = [(load, pin) for load, pin in design.loads.get(net, ())
+                     if load in position and not cone.isdisjoint(design.outputs[load])]
+            if loads and len(loads) < len(design.loads.get(net, ())):
+                yield [(net, loads, kind, value)]
+        return
+    by_cell = defaultdict(list)
+    for net, kind, value, delta in choices:
+        cells = defaultdict(list)
+        for load, pin in design.loads.get(net, ()):
+            if load in position and not cone.isdisjoint(design.outputs[load]):
+                cells[load].append((load, pin))
+        if len(cells) < 2 and mode == "cell":
+            continue
+        for load, pins in cells.items():
+            by_cell[load].append((net, pins, kind, value, delta))
+    for load in sorted(by_cell):
+        entries = by_cell[load]
+        if mode == "cell":
+            for net, pins, kind, value, delta in entries:
+                yield [(net, pins, kind, value)]
+            continue
+        for first in range(len(entries)):
+            for second in range(first + 1, len(entries)):
+                net_a, pins_a, kind_a, value_a, delta_a = entries[first]
+                net_b, pins_b, kind_b, value_b, delta_b = entries[second]
+                if net_a == net_b or difference & ~(delta_a | delta_b):
+                    continue
+                yield [(net_a, pins_a, kind_a, value_a), (net_b, pins_b, kind_b, value_b)]
+
+
+def apply_forcings(design, signal, position, forcings, compiled, within=None):
+    # forcings on whole nets or on the pins that read them, propagated together
+    nets = {}
+    pins_forced = {}
+    for net, loads, kind, value in forcings:
+        if loads is None:
+            nets[net] = value
+        else:
+            for load, pin in loads:
+                pins_forced[(load, pin)] = value
+    library = design.library
+    changed = dict(nets)
+    heap = []
+    queued = set()
+
+    def enqueue(name):
+        if name in position and name not in queued:
+            if within is not None and within.isdisjoint(design.outputs[name]):
+                return
+            queued.add(name)
+            heapq.heappush(heap, (position[name], name))
+
+    for net in nets:
+        for load, _ in design.loads.get(net, ()):
+            enqueue(load)
+    for load, _ in pins_forced:
+        enqueue(load)
+    while heap:
+        _, name = heapq.heappop(heap)
+        master, pins = design.instances[name]
+        cell = library[master]
+        inputs = [pins_forced.get((name, pin), changed.get(pins[pin], signal.get(pins[pin]))) for pin in cell["inputs"]]
+        for pin, function in cell["outputs"].items():
+            output = pins.get(pin)
+            if output is None:
+                continue
+            key = (master, pin)
+            if key not in compiled:
+                compiled[key] = compile_function(function, cell["inputs"])
+            result = compiled[key](inputs)
+            if result != changed.get(output, signal[output]):
+                changed[output] = result
+                for load, _ in design.loads.get(output, ()):
+                    enqueue(load)
+    return changed
+
+
+def endpoint_reach(design, name, endpoint_keys):
+    """The endpoints that a cell's outputs reach through logic, kept on the design."""
+    memo = design.__dict__.setdefault("reach", {})
+    if name in memo:
+        return memo[name]
+    stack = [(name, False)]
+    while stack:
+        cell, expanded = stack.pop()
+        if cell in memo:
+            continue
+        master, pins = design.instances[cell]
+        outputs = [pins[pin] for pin in design.library[master]["outputs"] if pin in pins]
+        loads = [load for net in outputs for load, _ in design.loads.get(net, ())
+                 if design.library[design.instances[load][0]]["kind"] == "comb"]
+        if not expanded:
+            stack.append((cell, True))
+            stack += [(load, False) for load in loads if load not in memo]
+            continue
+        reached = set()
+        for net in outputs:
+            reached.update(endpoint_keys.get(net, ()))
+        for load in loads:
+            reached |= memo.get(load, set())
+        memo[cell] = frozenset(reached)
+    return memo[name]
+
+
+def multiplexer_candidates(design, signal, position, cone, target, key, reference_value, side_value, difference,
+                           compiled, looped):
+    """A base net that, while the signal is disabled, must carry what another base net of the cone carries: the
+    endpoint's value with the net held at zeros and at ones tells which value each disabled vector needs."""
+    reference = reference_value[key]
+    found = 0
+    for level in (0, 1):
+        disabled = side_value if level else side_value ^ MASK
+        if difference & ~disabled:
+            continue
+        ordered = sorted((net for net in cone if net in signal and net not in looped),
+                         key=lambda net: -position.get(design.driver.get(net, ("",))[0], -1))
+        for net in ordered:
+            results = []
+            for held in (0, MASK):
+                changed = apply_forcings(design, signal, position, [(net, None, None, held)], compiled, within=cone)
+                results.append(changed.get(target, signal[target]) ^ reference ^ MASK)
+            agree_low, agree_high = results
+            if disabled & ~(agree_low | agree_high):
+                continue
+            must_high = disabled & agree_high & ~agree_low
+            must_low = disabled & agree_low & ~agree_high
+            # too few vectors that decide would let a net match by chance
+            if (must_high | must_low).bit_count() < VECTORS // 16:
+                continue
+            limit = position.get(design.driver.get(net, ("",))[0], -1)
+            for other in ordered:
+                if other == net or position.get(design.driver.get(other, ("",))[0], -1) >= limit:
+                    continue
+                value = signal[other]
+                if value & must_low or ~value & must_high:
+                    continue
+                merged = (signal[net] & ~disabled) | (value & disabled)
+                kind = ("mux_high" if level else "mux_low", other)
+                yield [(net, None, kind, merged)]
+                found += 1
+                if found >= 16:
+                    return
+
+
+def entry_forcings(new, side, copier, every, design, signal, position, cone, library, compiled, endpoint_keys,
+                   new_endpoint_keys):
+    """Where the new netlist combines its own signal with values that the base has: for each such gate, the values
+    of those inputs that give the gate, with the signal enabled, the output that it has with the signal disabled.
+    Forcing the base's nets of those values to them, while the signal is disabled, brings the change in."""
+    results = []
+    reached = [(side, 0)]
+    index = 0
+    while index < len(reached) and len(reached) < 64:
+        net, inverted = reached[index]
+        index += 1
+        for name, load_pin in new.loads.get(net, ()):
+            master, pins = new.instances[name]
+            cell = library[master]
+            if cell["kind"] != "comb" or len(cell["outputs"]) != 1:
+                continue
+            output_pin, function = next(iter(cell["outputs"].items()))
+            inputs = cell["inputs"]
+            if len(inputs) == 1:
+                flips = compile_function(function, inputs)([0]) != 0
+                reached.append((pins[output_pin], inverted ^ flips))
+                continue
+            evaluate = compile_function(function, inputs)
+            # a base cell may take a forced value only where all it reaches is what this gate reaches
+            affected = endpoint_reach(new, name, new_endpoint_keys)
+            side_pins = [pin for pin in inputs if pins[pin] == net]
+            others = [pin for pin in inputs if pins[pin] != net]
+            kinds = {pin: copier.match(pins[pin])[0] for pin in others}
+            if len(others) > 4 or any(kind not in ("base", "inverse", None) for kind in kinds.values()):
+                continue
+
+            def evaluated(assignment, side_level):
+                levels = dict(assignment)
+                for pin in side_pins:
+                    levels[pin] = MASK if side_level else 0
+                return evaluate([levels[pin] for pin in inputs])
+
+            for disabled in (0, 1):
+                outputs = {evaluated({pin: MASK if bits >> number & 1 else 0 for number, pin in enumerate(others)},
+                                     disabled) for bits in range(1 << len(others))}
+                if len(outputs) != 1:
+                    continue
+                constant = outputs.pop()
+                side_disabled = disabled ^ inverted
+                targets = []
+                if all(kind in ("base", "inverse") for kind in kinds.values()):
+                    # the inputs that the base has, at values that give the disabled output while enabled
+                    for bits in range(1 << len(others)):
+                        assignment = {pin: MASK if bits >> number & 1 else 0 for number, pin in enumerate(others)}
+                        if evaluated(assignment, 1 - disabled) == constant:
+                            targets.append([(copier.new_signal[pins[pin]], 1 if assignment[pin] else 0)
+                                            for pin in others])
+                # or the gate's own output while enabled, where the base has a net of that value
+                enabled = evaluated({pin: copier.new_signal[pins[pin]] for pin in others}, 1 - disabled)
+                targets.append([(enabled, 1 if constant else 0)])
+                for target in targets:
+                    forcings = []
+                    for value, level in target:
+                        for base_net, base_level in [(net_, level) for net_ in every.get(value, ())] + \
+                                [(net_, 1 - level) for net_ in every.get(value ^ MASK, ())]:
+                            if base_net not in cone:
+                                continue
+                            loads = [(load, load_pin_) for load, load_pin_ in design.loads.get(base_net, ())
+                                     if load in position and not cone.isdisjoint(design.outputs[load])
+                                     and endpoint_reach(design, load, endpoint_keys) <= affected]
+                            if not loads:
+                                continue
+                            if base_level == 0:
+                                kind = "and" if side_disabled == 0 else "and_not"
+                            else:
+                                kind = "or" if side_disabled == 1 else "or_not"
+                            forced = GATES[kind][1](signal[base_net], copier.new_signal[side])
+                            whole = len(loads) == len(design.loads.get(base_net, ()))
+                            forcings.append((base_net, None if whole else loads, kind, forced))
+                    if forcings:
+                        results.append(forcings)
+    return results
+
+
+def entry_rounds(patch, base_sources, values, new, new_signal, new_sources, new_endpoints, base_endpoints,
+                 changed_at_start, new_sequential, library):
+    # the new netlist with every new register at zeros, and at ones
+    added = [key for key in {key for key, _ in new_sources.values()} if key[0] == "reg"
+             and key not in {key for key, _ in base_sources.values()}]
+    neutral_signals = []
+    for level in (0, MASK):
+        held = dict(values)
+        for key in added:
+            held[key] = level
+        neutral_signals.append(simulate(new, new_sources, held))
+    """Gates on the base nets where the change enters: each round finds, for every endpoint that still differs, the
+    base net in its fan-in cone that, combined by one gate with a signal of the new logic, makes every endpoint
+    downstream equal to the new netlist and disturbs none; gates whose effects do not overlap go in together."""
+    compiled = {}
+    ports = dict(patch.base.ports)
+    common = [key for key in new_endpoints if key in base_endpoints]
+    new_endpoint_keys = defaultdict(list)
+    for key in common:
+        new_endpoint_keys[new_endpoints[key]].append(key)
+    gates = []
+    inverted_sides = {}
+    cone_size = {}
+    for round_number in range(1, 13):
+        design, sources = patch.applied(base_sources)
+        signal = simulate(design, sources, values)
+        position = {name: index for index, name in enumerate(design.order)}
+        design.outputs = {name: [pins[pin] for pin in library[master]["outputs"] if pin in pins]
+                          for name, (master, pins) in design.instances.items()}
+        endpoint_keys = defaultdict(list)
+        for key in common:
+            endpoint_keys[endpoint_net(design, base_endpoints, key)].append(key)
+        reference_value = {key: new_signal[new_endpoints[key]] for key in common}
+        # every endpoint that differs now, also one that gates chosen together in the last round disturbed
+        differing = [key for key in common
+                     if signal[endpoint_net(design, base_endpoints, key)] != reference_value[key]]
+        if not differing:
+            break
+        # endpoints with the smallest cones first, so that an endpoint that gathers many others (a clock gate's
+        # enable, say) is mended by their gates rather than by its own
+        differing.sort(key=lambda key: (cone_size.setdefault(key, len(fan_in(new, [new_endpoints[key]], library))),
+                                        str(key)))
+        copier = Copier(patch, design, signal, new, new_signal, new_sources, new_sequential, library)
+        _, every = value_index(design, signal, sources, library, set(), all_roots=True)
+        claimed_nets = set()
+        claimed_endpoints = set()
+        chosen = []
+        looped_by_side = {}
+        for count, key in enumerate(differing):
+            if count % 200 == 0:
+                print(f"eco_patch: entry round {round_number}, endpoint {count} of {len(differing)}, "
+                      f"{len(chosen)} gates chosen", flush=True)
+            if key in claimed_endpoints:
+                continue
+            target = endpoint_net(design, base_endpoints, key)
+            difference = signal[target] ^ reference_value[key]
+
+            # signals of the new logic that the endpoint reads in the new netlist, cheapest first
+            sides = []
+            new_cone = fan_in(new, [new_endpoints[key]], library)
+            # a change that reads no new register (a new address decode, say) has its own new nets as signals
+            decode_only = not any(copier.match(net)[0] == "register" for net in new_cone)
+            for net in new_cone:
+                kind, _ = copier.match(net)
+                if kind is None or kind == "register":
+                    cost = copier.cost(net)
+                    if cost <= SIDE_COST_LIMIT:
+                        sides.append((cost, net))
+            # a signal of the new logic is one that is constant while the new registers hold one value in all
+            # their bits, one of which (their reset value) gives the old function; one net for each value, either
+            # polarity, cheapest first
+            seen_values = set()
+            unique = []
+            for cost, net in sorted(sides):
+                if not decode_only and not any(neutral[net] in (0, MASK) for neutral in neutral_signals):
+                    continue
+                value = new_signal[net]
+                if value in seen_values or value ^ MASK in seen_values:
+                    continue
+                seen_values.add(value)
+                unique.append(net)
+            sides = unique[:SIDE_CANDIDATES]
+
+            # two such signals that the new netlist merges into one gate with base values may be constant only
+            # together (the halves of a multiplexer): their combination is a signal too; so is a new register with
+            # the new decode that the new netlist combines it with (a read of the new register, say)
+            combined = []
+            for register in [net for net in sides if copier.cost(net) == 0][:8]:
+                inverse = ("not", register)
+                new_signal[inverse] = new_signal[register] ^ MASK
+                for neutral in neutral_signals:
+                    neutral[inverse] = neutral[register] ^ MASK
+                for partner in copier.register_free_partners(register):
+                    for operator, first in (("and", register), ("or", register), ("and", inverse), ("or", inverse)):
+                        pair = (operator, first, partner)
+                        value = GATES[operator][1](new_signal[first], new_signal[partner])
+                        levels = [GATES[operator][1](neutral[first], neutral[partner]) for neutral in neutral_signals]
+                        if value in seen_values or value ^ MASK in seen_values or not entropy_ok(value):
+                            continue
+                        if any(level in (0, MASK) for level in levels) and copier.cost(pair) <= SIDE_COST_LIMIT:
+                            new_signal[pair] = value
+                            for neutral, level in zip(neutral_signals, levels):
+                                neutral[pair] = level
+                            seen_values.add(value)
+                            combined.append(pair)
+            partial = sides[:2] + [net for net in sides[2:] if copier.cost(net) > 0][-6:]
+            for first in range(len(partial)):
+                for second in range(first + 1, len(partial)):
+                    for operator in ("and", "or"):
+                        pair = (operator, partial[first], partial[second])
+                        value = GATES[operator][1](new_signal[pair[1]], new_signal[pair[2]])
+                        levels = [GATES[operator][1](neutral[pair[1]], neutral[pair[2]]) for neutral in neutral_signals]
+                        if value in seen_values or value ^ MASK in seen_values or not entropy_ok(value):
+                            continue
+                        if all(level in (0, MASK) for level in levels) and copier.cost(pair) <= SIDE_COST_LIMIT:
+                            new_signal[pair] = value
+                            for neutral, level in zip(neutral_signals, levels):
+                                neutral[pair] = level
+                            seen_values.add(value)
+                            combined.append(pair)
+            sides += combined
+            if not sides:
+                continue
+
+            cone = fan_in(design, [target], library)
+            context = (design, signal, sources, position, compiled, endpoint_keys, reference_value, ports,
+                       new_endpoint_keys)
+            best = search_gate(context, key, target, difference, cone, sides, copier, looped_by_side,
+                               lambda side: sibling_nets(new, side, copier, every, library), every)
+            if best is None:
+                continue
+            score, side, forcings, changed, mode = best
+            # a place that another chosen in this round also gates waits for the next round; effects that meet
+            # further down are judged again there
+            forced = set()
+            for net, loads, _ in forcings:
+                forced.update(design.loads[net] if loads is None else loads)
+            if claimed_nets & forced:
+                continue
+            claimed_nets |= forced
+            for changed_net in changed:
+                claimed_endpoints.update(endpoint_keys.get(changed_net, ()))
+            chosen.append((side, forcings, score, mode))
+
+        if not chosen:
+            break
+        for side, forcings, score, mode in chosen:
+            side_ref = copier.resolve(side)
+            for net, loads, kind in forcings:
+                loads = list(design.loads[net]) if loads is None else loads
+                source = side_ref
+                if isinstance(kind, tuple):
+                    # the old output while the signal is enabled, a base net while it is disabled
+                    multiplexer, other = kind
+                    if side not in inverted_sides:
+                        inverse = patch.net(f"inverse of {side}")
+                        patch.cells.append({"name": f"{patch.prefix}inv_{inverse[1]}", "master": "INVx1_ASAP7_75t_R",
+                                            "from": "inverter", "pins": {"A": side_ref, "Y": inverse}})
+                        inverted_sides[side] = inverse
+                    enabled, disabled = ((inverted_sides[side], side_ref) if multiplexer == "mux_high"
+                                         else (side_ref, inverted_sides[side]))
+                    output = patch.net(f"{multiplexer} of {net} and {other} by {side}")
+                    patch.cells.append({"name": f"{patch.prefix}mux_{output[1]}", "master": "AO22x1_ASAP7_75t_R",
+                                        "from": multiplexer, "pins": {"A1": reference(net, patch.prefix), "A2": enabled,
+                                                                      "B1": reference(other, patch.prefix),
+                                                                      "B2": disabled, "Y": output}})
+                    for load, load_pin in loads:
+                        patch.reconnect.append({"inst": load, "pin": load_pin, "net": output})
+                    gates.append({"net": net, "loads": None, "side": side, "kind": multiplexer, "other": other,
+                                  "mode": mode, "endpoints_fixed": score[0]})
+                    continue
+                if kind.endswith("_not"):
+                    if side not in inverted_sides:
+                        inverse = patch.net(f"inverse of {side}")
+                        patch.cells.append({"name": f"{patch.prefix}inv_{inverse[1]}", "master": "INVx1_ASAP7_75t_R",
+                                            "from": "inverter", "pins": {"A": side_ref, "Y": inverse}})
+                        inverted_sides[side] = inverse
+                    source = inverted_sides[side]
+                output = patch.net(f"{kind} of {net} and {side}")
+                patch.cells.append({"name": f"{patch.prefix}gate_{output[1]}", "master": GATES[kind][0], "from": kind,
+                                    "pins": {"A": reference(net, patch.prefix), "B": source, "Y": output}})
+                for load, load_pin in loads:
+                    patch.reconnect.append({"inst": load, "pin": load_pin, "net": output})
+                gates.append({"net": net, "loads": None if mode == "net" else [list(load) for load in loads],
+                              "side": side, "kind": kind, "mode": mode, "endpoints_fixed": score[0]})
+        print(f"eco_patch: entry round {round_number}, {len(chosen)} places gated, "
+              f"{len(differing)} endpoints differed before it")
+    return gates
+
+
+def copy_cones(patch, design, copier, endpoints, new_endpoints):
     for key in endpoints:
-        target = resolve(new_endpoints[key])
+        target = copier.resolve(new_endpoints[key])
         if key[0] == "reg":
             patch.reconnect.append({"inst": register_instance(design, key[1]), "pin": "D", "net": target,
                                     "endpoint": list(key)})
@@ -1046,9 +1518,10 @@ def copy_cones(patch, design, signal, endpoints, new, new_signal, new_sources, n
             patch.reconnect.append({"inst": key[1], "pin": key[2], "net": target, "endpoint": list(key)})
         else:
             patch.reconnect.append({"port": key[1], "net": target, "endpoint": list(key)})
+    patch.copied_endpoints = [list(key) for key in endpoints]
 
 
-def add_sequential(patch, design, signal, new, new_signal, new_sources, new_sequential, library, source_nets):
+def add_sequential(patch, copier, new, new_sources, new_sequential, library):
     ports = dict(new.ports)
     patch.sequential = []
     for name in sorted(new_sequential):
@@ -1069,7 +1542,7 @@ def add_sequential(patch, design, signal, new, new_signal, new_sources, new_sequ
                 else:
                     raise ValueError(f"clock of {name} is neither a port nor a clock gate")
             else:
-                entry["pins"][pin] = patch.resolve(net)
+                entry["pins"][pin] = copier.resolve(net)
         patch.sequential.append(entry)
 
 
