@@ -37,9 +37,11 @@ REDO := sh flow/redo.sh
 FLOW_TCL := flow/common.tcl
 ODB = $(RESULTS_DIR)/$(1).odb
 
-PHONY_ECO := base eco-patch eco eco-route eco-frozen bench
-.PHONY: $(PHONY_ECO) function ci fourstate test-fourstate signoff platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
-	check-withdrawn check-routed check-flow scan-sim ci-flow test-checks clean-flow views check-views
+.PHONY: platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
+	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
+	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
+	eco-check-flow eco-scan-sim eco-fourstate eco-frozen views check-views base-views check-abstract test-checks test-fourstate bench \
+	function ci ci-sources ci-layout signoff release
 
 platform:
 	@$(REDO) platform "flow/platform.sh" "$(PLATFORM_DIR)/lef/$(MACROS).lef" sh flow/platform.sh $(PLATFORM_DIR)
@@ -86,69 +88,181 @@ route: groute
 		"$(call ODB,8_route) $(RESULTS_DIR)/8_route.def $(RESULTS_DIR)/8_route.v" \
 		env DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) $(PNR_CMD) flow/route.tcl
 
-# release 1.0's routed database, the base of the ECO, rebuilt by release 1.0's own flow from the release commit
-RELEASE_BASE := faa7e1f
-BASE_SRC := build/base/src
-BASE_FLOW := $(BASE_SRC)/build/flow
-BASE_ROUTED := $(BASE_FLOW)/results/8_route
-base:
-	@sh flow/base.sh $(RELEASE_BASE) $(BASE_SRC)
-	@$(MAKE) --no-print-directory -C $(BASE_SRC) route NUM_CORES=$(NUM_CORES)
-
-# release 1.1: the new RTL's changes brought into the base by a patch, placed, repaired and routed with the base held
-ECO_LIBS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
-	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
-ECO_PATCH := $(RESULTS_DIR)/9_eco_patch
-LAYOUT := 9_eco
-
-eco-patch: synth base
-	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
-	@$(REDO) eco_patch "$(BASE_ROUTED).v $(NETLIST) flow/eco_patch.py" "$(ECO_PATCH).tcl $(ECO_PATCH).json" \
-		python3 flow/eco_patch.py --base $(BASE_ROUTED).v --new $(NETLIST) --liberty $(ECO_LIBS) --ignore-port 'scan_out*' \
-		--out $(ECO_PATCH).json --tcl $(ECO_PATCH).tcl
-
-eco: eco-patch
-	@$(REDO) eco "$(BASE_ROUTED).odb $(BASE_FLOW)/reports/scan_chains.rpt $(ECO_PATCH).tcl $(SDC_FILES) $(CLOCKED_TCL) flow/eco.tcl" \
-		"$(call ODB,9_1_eco) $(RESULTS_DIR)/9_1_eco.def" \
-		env ECO_BASE=$(BASE_ROUTED).odb ECO_BASE_CHAINS=$(BASE_FLOW)/reports/scan_chains.rpt ECO_PATCH_TCL=$(ECO_PATCH).tcl \
-		GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(PNR_CMD) flow/eco.tcl
-
-eco-route: eco
-	@$(REDO) eco_route "$(call ODB,9_1_eco) $(SDC_FILES) $(CLOCKED_TCL) flow/route.tcl" \
-		"$(call ODB,$(LAYOUT)) $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/$(LAYOUT).v $(RESULTS_DIR)/$(LAYOUT).spef" \
-		env ROUTE_FROM=9_1_eco ROUTE_TO=$(LAYOUT) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) \
-		$(PNR_CMD) flow/route.tcl
-
-# the cells that the ECO removes are the sign-off's [frozen] exceptions, committed in signoff/hrm.eco.toml, which
-# must equal what this build removed
-eco-frozen: eco
-	python3 flow/eco_frozen.py $(REPORTS_DIR)/9_eco_changes.rpt $(FLOW_DIR)/hrm.eco.toml
-	@cmp -s $(FLOW_DIR)/hrm.eco.toml signoff/hrm.eco.toml \
-		|| { echo "signoff/hrm.eco.toml differs from this build's removed cells in $(FLOW_DIR)/hrm.eco.toml"; exit 1; }
-
 # every macro without a layout of its own stays an empty cell in the GDS
-gds: eco-route
-	@$(REDO) gds "$(RESULTS_DIR)/$(LAYOUT).def $(STAMP_DIR)/platform.sha flow/gds.py" "$(GDS)" \
-		env GDS_DEF=$(RESULTS_DIR)/$(LAYOUT).def GDS_OUT=$(GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
+gds: route
+	@$(REDO) gds "$(RESULTS_DIR)/8_route.def $(STAMP_DIR)/platform.sha flow/gds.py" "$(GDS)" \
+		env GDS_DEF=$(RESULTS_DIR)/8_route.def GDS_OUT=$(GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
 		$(KLAYOUT_CMD) flow/gds.py
 
 image: gds
 	@$(REDO) image "$(GDS) flow/image.py" "$(IMAGE)" \
 		env IMAGE_GDS=$(GDS) IMAGE_OUT=$(IMAGE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
 
-# hand-off views of the routed block
+
+# checks of release 1.0's layout
+equivalence: route
+	@$(REDO) equivalence "$(RESULTS_DIR)/8_route.v $(RTL_FILES) tools/equivalence.py" "" \
+		$(EQUIV_CMD) $(RESULTS_DIR)/8_route.v $(FLOW_DIR)/equivalence
+
+early: place
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/5_place.def --out build/signoff/$(DESIGN_NAME)_early
+
+check-floorplan: place
+	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl
+
+# the same items on the routed database, where repair has put buffers and inverters into the chains
+check-routed: route
+	CHECK_DB=$(RESULTS_DIR)/8_route.odb $(PNR_CMD) scripts/check_floorplan.tcl
+
+# one database a session
+check-withdrawn: route
+	CHECK_FILES="$(NETLIST) $(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/8_route.def $(RESULTS_DIR)/8_route.v" \
+		$(PNR_CMD) scripts/check_withdrawn.tcl
+	CHECK_FILES=$(RESULTS_DIR)/8_route.odb $(PNR_CMD) scripts/check_withdrawn.tcl
+
+check-flow: place
+	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_flow.tcl
+
+ci-flow: check-flow check-floorplan check-withdrawn
+
+# shift through every chain of the routed netlist
+SCAN_SIM = SCAN_SIM_CMD="$(SCAN_SIM_CMD)" python3 scripts/scan_sim.py --top $(DESIGN_NAME) \
+	--platform $(PLATFORM_DIR) --flavours "$(VT_LIST)" --models "$(MACROS:%=model/%.v)"
+scan-sim: route
+	$(SCAN_SIM) --chains $(REPORTS_DIR)/scan_chains.rpt --netlist $(RESULTS_DIR)/8_route.v --work $(FLOW_DIR)/scan_sim/routed
+
+# no control output unknown after either reset, and the check fails on a valid without reset
+fourstate:
+	$(FOURSTATE_CMD)
+
+clean-flow:
+	rm -rf $(FLOW_DIR) build/eco
+
+# release 1.2: the flow control change of eco/pfc_enable, applied as patches to a copy of the sources, synthesized
+# there, and brought into release 1.0's routed database where it enters; the ECO's stages write their databases
+# under the names of the flow's own stages, so that the route stage and the views run on them unchanged
+ECO := pfc_enable
+# the ECO's own sign-off configuration, with its locked limits
+ECO_CONFIG := $(DESIGN_NAME)_pfc
+ECO_DIR := build/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.v model/* tb/*.sv tb/*.sh tb/cells/* tests/cases/*))
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN_NAME).v
+ECO_PATCH := $(ECO_RESULTS)/eco_patch
+ECO_GDS := $(ECO_RESULTS)/$(DESIGN_NAME).gds
+ECO_IMAGE := $(ECO_REPORTS)/$(DESIGN_NAME).png
+ECO_ENV := env RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_DIR)/logs STAMP_DIR=$(ECO_DIR)/stamps
+ECO_LIBS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+
+eco-src:
+	@$(ECO_ENV) $(REDO) eco_src "$(ECO_SOURCES) $(ECO_PATCHES) flow/eco_src.sh" "$(ECO_SRC)/design.json" \
+		sh flow/eco_src.sh $(ECO_SRC) $(ECO_PATCHES)
+
+eco-synth: eco-src platform
+	@mkdir -p $(ECO_DIR)/synth
+	@files="$$(ls $(ECO_SRC)/rtl/*.v)"; $(ECO_ENV) SYNTH_DIR=$(ECO_DIR)/synth NETLIST=$(ECO_NETLIST) RTL_FILES="$$files" \
+		$(REDO) synth "$(STAMP_DIR)/platform.sha $$files $(SDC_FILES) tools/synth.tcl tools/tools.mk" "$(ECO_NETLIST)" $(SYNTH_CMD)
+
+eco-patch: eco-synth route
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	@$(ECO_ENV) $(REDO) eco_patch "$(RESULTS_DIR)/8_route.v $(ECO_NETLIST) flow/eco_patch.py" "$(ECO_PATCH).tcl $(ECO_PATCH).json" \
+		env PYTHONHASHSEED=0 python3 flow/eco_patch.py --base $(RESULTS_DIR)/8_route.v --new $(ECO_NETLIST) --liberty $(ECO_LIBS) \
+		--ignore-port 'scan_out*' --out $(ECO_PATCH).json --tcl $(ECO_PATCH).tcl
+
+eco: eco-patch
+	@$(ECO_ENV) $(REDO) eco "$(call ODB,8_route) $(REPORTS_DIR)/scan_chains.rpt $(ECO_PATCH).tcl $(SDC_FILES) $(CLOCKED_TCL) flow/eco.tcl" \
+		"$(ECO_RESULTS)/7_groute.odb $(ECO_RESULTS)/7_groute.def" \
+		env ECO_BASE=$(call ODB,8_route) ECO_BASE_CHAINS=$(REPORTS_DIR)/scan_chains.rpt ECO_PATCH_TCL=$(ECO_PATCH).tcl \
+		GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(PNR_CMD) flow/eco.tcl
+
+# the ECO's [frozen] exceptions, committed in signoff/hrm_pfc.eco.toml, which must equal what this build changed
+ECO_REGISTERS := u_config.u_pfc_enable.* u_pipe*.pfc_enable_*
+eco-frozen: eco
+	@python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_changes.rpt $(ECO_DIR)/$(ECO_CONFIG).eco.toml $(ECO_REGISTERS)
+	@cmp -s $(ECO_DIR)/$(ECO_CONFIG).eco.toml signoff/$(ECO_CONFIG).eco.toml \
+		|| { echo "signoff/$(ECO_CONFIG).eco.toml differs from this build's, $(ECO_DIR)/$(ECO_CONFIG).eco.toml"; exit 1; }
+	@echo "eco-frozen: signoff/$(ECO_CONFIG).eco.toml matches the build"
+
+eco-route: eco
+	@$(ECO_ENV) $(REDO) route "$(ECO_RESULTS)/7_groute.odb $(SDC_FILES) $(CLOCKED_TCL) flow/route.tcl" \
+		"$(ECO_RESULTS)/8_route.odb $(ECO_RESULTS)/8_route.def $(ECO_RESULTS)/8_route.v" \
+		env DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) $(PNR_CMD) flow/route.tcl
+
+eco-gds: eco-route
+	@$(ECO_ENV) $(REDO) gds "$(ECO_RESULTS)/8_route.def $(STAMP_DIR)/platform.sha flow/gds.py" "$(ECO_GDS)" \
+		env GDS_DEF=$(ECO_RESULTS)/8_route.def GDS_OUT=$(ECO_GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
+		$(KLAYOUT_CMD) flow/gds.py
+
+eco-image: eco-gds
+	@$(ECO_ENV) $(REDO) image "$(ECO_GDS) flow/image.py" "$(ECO_IMAGE)" \
+		env IMAGE_GDS=$(ECO_GDS) IMAGE_OUT=$(ECO_IMAGE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
+	@$(ECO_ENV) $(REDO) patch_image "$(ECO_GDS) $(RESULTS_DIR)/8_route.def $(ECO_RESULTS)/8_route.def flow/eco_image.py" \
+		"$(ECO_REPORTS)/$(DESIGN_NAME)_patch.png" env IMAGE_GDS=$(ECO_GDS) IMAGE_BASE_DEF=$(RESULTS_DIR)/8_route.def \
+		IMAGE_ECO_DEF=$(ECO_RESULTS)/8_route.def IMAGE_OUT=$(ECO_REPORTS)/$(DESIGN_NAME)_patch.png IMAGE_WIDTH=600 \
+		$(KLAYOUT_CMD) flow/eco_image.py
+
+# the patched copy's bench, and its twelve runs on the patched RTL
+eco-bench: eco-src
+	sh $(ECO_SRC)/tb/run_bench.sh
+	sh $(ECO_SRC)/tb/run_bench.sh --cases tests/cases/model_cases.txt
+	@sh $(ECO_SRC)/tb/run_bench.sh --cases tests/cases/model_cases_bad.txt > $(ECO_DIR)/model_cases_bad.log 2>&1; \
+		test $$? -ne 0 && grep -q 'MODEL CHECK FAIL line 31' $(ECO_DIR)/model_cases_bad.log \
+		|| { echo "the patched model check did not fail on the wrong case at line 31"; exit 1; }
+	@sh $(ECO_SRC)/tb/run_bench.sh --rtl-sed tests/cases/core_reset_unstretched.sed "+test=axi_reset,core_reset" \
+		"+test=core_reset,axi_reset +failures=100" > $(ECO_DIR)/merged_bad.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL +test=axi_reset,core_reset .*test core_reset)$$' $(ECO_DIR)/merged_bad.log \
+		&& grep -q '^FAIL +test=core_reset,axi_reset +failures=100 ' $(ECO_DIR)/merged_bad.log \
+		&& grep -q '^PART 2 of 2: test=axi_reset' '$(ECO_SRC)/build/bench/test-core_reset,axi_reset_failures-100.log' \
+		&& ! grep -q '^BENCH PASS' '$(ECO_SRC)/build/bench/test-core_reset,axi_reset_failures-100.log' \
+		|| { echo "a merged run passed with its core reset part failing"; exit 1; }
+	@echo "eco-bench: the model check failed on its wrong case, and merged runs on a failing part"
+
+# the ECO's own checks, on its layout
+eco-equivalence: eco-route
+	@files="$$(ls $(ECO_SRC)/rtl/*.v)"; $(ECO_ENV) RTL_FILES="$$files" SYNTH_DIR=$(ECO_DIR)/synth \
+		$(REDO) equivalence "$(ECO_RESULTS)/8_route.v $$files tools/equivalence.py" "" \
+		$(EQUIV_CMD) $(ECO_RESULTS)/8_route.v $(ECO_DIR)/equivalence
+
+eco-early: eco
+	signoff run signoff/$(ECO_CONFIG).toml --early $(ECO_RESULTS)/7_groute.def --out build/signoff/$(ECO_CONFIG)_early
+
+eco-check-floorplan: eco
+	CHECK_DB=$(ECO_RESULTS)/7_groute.odb $(PNR_CMD) scripts/check_floorplan.tcl
+
+eco-check-routed: eco-route
+	CHECK_DB=$(ECO_RESULTS)/8_route.odb $(PNR_CMD) scripts/check_floorplan.tcl
+
+eco-check-withdrawn: eco-route
+	CHECK_FILES="$(ECO_NETLIST) $(ECO_RESULTS)/7_groute.def $(ECO_RESULTS)/8_route.def $(ECO_RESULTS)/8_route.v" \
+		$(PNR_CMD) scripts/check_withdrawn.tcl
+	CHECK_FILES=$(ECO_RESULTS)/8_route.odb $(PNR_CMD) scripts/check_withdrawn.tcl
+
+eco-check-flow: eco
+	REPORTS_DIR=$(ECO_REPORTS) CHECK_DB=$(ECO_RESULTS)/7_groute.odb $(PNR_CMD) scripts/check_flow.tcl
+
+eco-scan-sim: eco-route
+	$(SCAN_SIM) --chains $(ECO_REPORTS)/scan_chains.rpt --netlist $(ECO_RESULTS)/8_route.v --work $(ECO_DIR)/scan_sim/routed
+
+eco-fourstate: eco-src
+	$(FOURSTATE_CMD) --root $(ECO_SRC)
+
+# hand-off views of the ECO'd block
 # each mode and corner's timing model, the block's own timing of the arcs that the check compares with it, and each
 # mode's constraints come from a session of their own
-VIEWS_DIR := $(FLOW_DIR)/views
-VIEWS_WORK_DIR := $(FLOW_DIR)/views_work
-VIEWS_TIMING_DIR := $(REPORTS_DIR)/views
+VIEWS_DIR := $(ECO_DIR)/views
+VIEWS_WORK_DIR := $(ECO_DIR)/views_work
+VIEWS_TIMING_DIR := $(ECO_REPORTS)/views
 MODELS := func_slow func_fast shift_slow shift_fast
 VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv $(MODELS:%=_%.lib) _func.sdc _shift.sdc)
 SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc constraints/hrm_shift_scan.sdc
-VIEWS_INPUTS := $(call ODB,$(LAYOUT)) $(RESULTS_DIR)/$(LAYOUT).v $(RESULTS_DIR)/$(LAYOUT).spef $(FLOW_TCL) flow/views.tcl
-VIEWS_PART = $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(3)" \
-	env VIEWS_PART=$(1) VIEWS_LAYOUT=$(LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) VIEWS_TIMING_DIR=$(VIEWS_TIMING_DIR) \
+VIEWS_INPUTS := $(ECO_RESULTS)/8_route.odb $(ECO_RESULTS)/8_route.v $(ECO_RESULTS)/8_route.spef $(FLOW_TCL) flow/views.tcl
+VIEWS_PART = $(ECO_ENV) $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(3)" \
+	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) VIEWS_TIMING_DIR=$(VIEWS_TIMING_DIR) \
 	SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl
 VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)$(1)
 
@@ -168,74 +282,51 @@ views: eco-route
 check-views: views
 	python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_NAME) --timing $(VIEWS_TIMING_DIR)
 
-# shift through every chain of the routed netlist
-SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
-SCAN_SIM = SCAN_SIM_CMD="$(SCAN_SIM_CMD)" python3 scripts/scan_sim.py --chains $(REPORTS_DIR)/scan_chains.rpt --top $(DESIGN_NAME) \
-	--platform $(PLATFORM_DIR) --flavours "$(VT_LIST)" --models "$(MACROS:%=model/%.v)"
-scan-sim: eco-route
-	$(SCAN_SIM) --netlist $(RESULTS_DIR)/$(LAYOUT).v --work $(SCAN_SIM_DIR)/routed
+# release 1.0's abstract and pin order, which the ECO'd block must keep
+BASE_VIEWS_DIR := $(FLOW_DIR)/views
+base-views: route
+	@$(REDO) views_common "$(call ODB,8_route) $(RESULTS_DIR)/8_route.v $(RESULTS_DIR)/8_route.spef $(FLOW_TCL) flow/views.tcl" \
+		"$(BASE_VIEWS_DIR)/$(DESIGN_NAME).lef $(BASE_VIEWS_DIR)/$(DESIGN_NAME)_pins.csv" \
+		env VIEWS_PART=common VIEWS_DIR=$(BASE_VIEWS_DIR) VIEWS_WORK_DIR=$(FLOW_DIR)/views_work \
+		VIEWS_TIMING_DIR=$(REPORTS_DIR)/views SDC_FILES= $(PNR_CMD) flow/views.tcl
 
-# the ECO'd routed netlist against the new RTL, and the base against release 1.0's RTL
-equivalence: eco-route
-	@$(REDO) equivalence "$(RESULTS_DIR)/$(LAYOUT).v $(RTL_FILES) tools/equivalence.py" "" \
-		$(EQUIV_CMD) $(RESULTS_DIR)/$(LAYOUT).v $(FLOW_DIR)/equivalence
-	@$(REDO) equivalence_base "$(BASE_ROUTED).v tools/equivalence.py" "" \
-		env RTL_FILES="$(sort $(wildcard $(BASE_SRC)/rtl/*.v))" SYNTH_DIR=$(BASE_FLOW)/synth \
-		$(EQUIV_CMD) $(BASE_ROUTED).v $(FLOW_DIR)/equivalence_base
-
-early: eco
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/9_1_eco.def
-
-check-floorplan: eco
-	CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb $(PNR_CMD) scripts/check_floorplan.tcl
-
-# the same items on the routed database, where repair has put buffers and inverters into the chains
-check-routed: eco-route
-	CHECK_DB=$(RESULTS_DIR)/$(LAYOUT).odb $(PNR_CMD) scripts/check_floorplan.tcl
-
-# one database a session
-check-withdrawn: eco-route
-	CHECK_FILES="$(NETLIST) $(RESULTS_DIR)/9_1_eco.def $(RESULTS_DIR)/$(LAYOUT).def $(RESULTS_DIR)/$(LAYOUT).v" $(PNR_CMD) scripts/check_withdrawn.tcl
-	CHECK_FILES=$(RESULTS_DIR)/$(LAYOUT).odb $(PNR_CMD) scripts/check_withdrawn.tcl
-
-check-flow: eco
-	CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb $(PNR_CMD) scripts/check_flow.tcl
-
-ci-flow: check-flow check-floorplan check-withdrawn
-
-clean-flow:
-	rm -rf $(FLOW_DIR)
+check-abstract: views base-views
+	sh scripts/check_abstract.sh $(BASE_VIEWS_DIR) $(VIEWS_DIR) $(DESIGN_NAME)
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
-test-checks: eco-route views
+test-checks: route eco-route views base-views
 	@mkdir -p $(BAD_DIR)
-	@sed -f tests/cases/floorplan_bank0_unmirrored.sed $(RESULTS_DIR)/9_1_eco.def > $(BAD_DIR)/bank0_unmirrored.def
+	@sed -f tests/cases/floorplan_bank0_unmirrored.sed $(RESULTS_DIR)/5_place.def > $(BAD_DIR)/bank0_unmirrored.def
 	@CHECK_DB=$(BAD_DIR)/bank0_unmirrored.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_floorplan.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL pipe0 orientation' $(BAD_DIR)/check_floorplan.log \
 		|| { echo "check_floorplan did not fail on bank 0 unmirrored"; exit 1; }
-	@sed -f tests/cases/floorplan_die_widened.sed $(RESULTS_DIR)/9_1_eco.def > $(BAD_DIR)/die_widened.def
+	@sed -f tests/cases/floorplan_die_widened.sed $(RESULTS_DIR)/5_place.def > $(BAD_DIR)/die_widened.def
 	@CHECK_DB=$(BAD_DIR)/die_widened.def $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_outline.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL outline' $(BAD_DIR)/check_outline.log \
 		|| { echo "check_floorplan did not fail on a die wider than the frozen outline"; exit 1; }
 	@sed -f tests/cases/floorplan_netlist_grown.sed $(NETLIST) > $(BAD_DIR)/netlist_grown.v
-	@NETLIST=$(BAD_DIR)/netlist_grown.v CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_utilization.log 2>&1; \
+	@NETLIST=$(BAD_DIR)/netlist_grown.v CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_utilization.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL utilization' $(BAD_DIR)/check_utilization.log \
 		|| { echo "check_floorplan did not fail on a netlist grown by two register files"; exit 1; }
 	@CHECK_FILES=tests/cases/withdrawn_register_file.v $(PNR_CMD) scripts/check_withdrawn.tcl > $(BAD_DIR)/check_withdrawn.log 2>&1; \
 		test $$? -ne 0 && grep -q 'fakeregfile_128x64 is used' $(BAD_DIR)/check_withdrawn.log \
 		|| { echo "check_withdrawn did not fail on the withdrawn register file"; exit 1; }
-	@SDC_FILES="$(SDC_FILES) tests/cases/unmatched_port.sdc" REPORTS_DIR=$(BAD_DIR) CHECK_DB=$(RESULTS_DIR)/9_1_eco.odb \
+	@SDC_FILES="$(SDC_FILES) tests/cases/unmatched_port.sdc" REPORTS_DIR=$(BAD_DIR) CHECK_DB=$(RESULTS_DIR)/5_place.odb \
 		$(PNR_CMD) scripts/check_flow.tcl > $(BAD_DIR)/check_flow.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL constraints' $(BAD_DIR)/check_flow.log \
 		|| { echo "check_flow did not fail on a constraint that matches nothing"; exit 1; }
-	@sed -f tests/cases/eco_new_netlist_changed.sed $(NETLIST) > $(BAD_DIR)/eco_new_netlist_changed.v
-	@python3 flow/eco_patch.py --base $(BASE_ROUTED).v --new $(BAD_DIR)/eco_new_netlist_changed.v --liberty $(ECO_LIBS) \
+	@sed -f tests/cases/eco_new_netlist_changed.sed $(ECO_NETLIST) > $(BAD_DIR)/eco_new_netlist_changed.v
+	@python3 flow/eco_patch.py --base $(RESULTS_DIR)/8_route.v --new $(BAD_DIR)/eco_new_netlist_changed.v --liberty $(ECO_LIBS) \
 		--ignore-port 'scan_out*' --verify $(ECO_PATCH).json > $(BAD_DIR)/eco_verify.log 2>&1; \
 		test $$? -ne 0 && grep -q '^eco_patch: FAIL verify' $(BAD_DIR)/eco_verify.log \
 		|| { echo "the patch check did not fail on a new netlist with one gate changed"; exit 1; }
-	@sed -f tests/cases/scan_chain_broken.sed $(RESULTS_DIR)/$(LAYOUT).v > $(BAD_DIR)/scan_chain_broken.v
-	@$(SCAN_SIM) --netlist $(BAD_DIR)/scan_chain_broken.v --work $(SCAN_SIM_DIR)/broken > $(BAD_DIR)/scan_sim.log 2>&1; \
+	@mkdir -p $(BAD_DIR)/patches && sed -f tests/cases/eco_patch_stale.sed eco/$(ECO)/rtl.patch > $(BAD_DIR)/patches/rtl.patch
+	@sh flow/eco_src.sh $(BAD_DIR)/eco_src $(BAD_DIR)/patches/rtl.patch > $(BAD_DIR)/eco_src.log 2>&1; \
+		test $$? -ne 0 && grep -q '^eco_src: FAIL' $(BAD_DIR)/eco_src.log \
+		|| { echo "the patched copy was made from a patch that does not apply exactly"; exit 1; }
+	@sed -f tests/cases/scan_chain_broken.sed $(ECO_RESULTS)/8_route.v > $(BAD_DIR)/scan_chain_broken.v
+	@$(SCAN_SIM) --chains $(ECO_REPORTS)/scan_chains.rpt --netlist $(BAD_DIR)/scan_chain_broken.v --work $(BAD_DIR)/scan_sim > $(BAD_DIR)/scan_sim.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL chain' $(BAD_DIR)/scan_sim.log \
 		|| { echo "scan_sim did not fail on a broken chain"; exit 1; }
 	@rm -rf $(BAD_DIR)/views && mkdir -p $(BAD_DIR)/views
@@ -244,6 +335,9 @@ test-checks: eco-route views
 	@python3 scripts/check_views.py $(BAD_DIR)/views --top $(DESIGN_NAME) --timing $(VIEWS_TIMING_DIR) > $(BAD_DIR)/check_views.log 2>&1; \
 		test $$? -ne 0 && grep -q '^FAIL pins: $(DESIGN_NAME).lef lacks' $(BAD_DIR)/check_views.log \
 		|| { echo "check_views did not fail on an abstract without adm0_valid"; exit 1; }
+	@sh scripts/check_abstract.sh $(BASE_VIEWS_DIR) $(BAD_DIR)/views $(DESIGN_NAME) > $(BAD_DIR)/check_abstract.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL $(DESIGN_NAME).lef' $(BAD_DIR)/check_abstract.log \
+		|| { echo "check_abstract did not fail on an abstract without adm0_valid"; exit 1; }
 	@rm -rf $(BAD_DIR)/models && mkdir -p $(BAD_DIR)/models
 	@for view in $(filter-out $(DESIGN_NAME)_func_slow.lib,$(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(BAD_DIR)/models/$$view; done
 	@sed -f tests/cases/views_model_arc_optimistic.sed $(VIEWS_DIR)/$(DESIGN_NAME)_func_slow.lib > $(BAD_DIR)/models/$(DESIGN_NAME)_func_slow.lib
@@ -252,14 +346,6 @@ test-checks: eco-route views
 		|| { echo "check_views did not fail on a clock-to-output arc below the block's own timing"; exit 1; }
 	@echo "test-checks: each check failed on its bad input"
 
-# sign-off of the sources alone: lock, design, bench on the RTL, coverage and mutants
-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
-
-# no control output unknown after either reset, and the check fails on a valid without reset
-fourstate:
-	$(FOURSTATE_CMD)
-
 test-fourstate:
 	@mkdir -p $(FLOW_DIR)
 	@$(FOURSTATE_CMD) --rtl-sed tests/cases/fourstate_valid_no_reset.sed > $(FLOW_DIR)/fourstate_bad.log 2>&1; \
@@ -267,9 +353,8 @@ test-fourstate:
 		|| { echo "fourstate did not fail on a valid without reset"; exit 1; }
 	@echo "test-fourstate: the check failed on its bad input"
 
-# continuous integration, the README's test command
-# every bench run, the twelve of the sign-off and the flow control runs, on the RTL, and the reference model against
-# the hand-computed cases, which must also fail on a wrong copy of them
+# the twelve bench runs on the RTL, and the reference model against the hand-computed cases, which must also fail
+# on a wrong copy of them
 bench:
 	sh tb/run_bench.sh
 	sh tb/run_bench.sh --cases tests/cases/model_cases.txt
@@ -279,12 +364,34 @@ bench:
 		|| { echo "the model check did not fail on the wrong case at line 31"; exit 1; }
 	@echo "bench: the model check failed on its wrong case"
 
-ci: bench function eco-frozen ci-flow test-checks check-views scan-sim check-routed equivalence early fourstate test-fourstate
+# sign-off of the sources alone: lock, design, bench on the RTL, coverage and mutants, for release 1.0 and the ECO
+function: eco-src
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/$(DESIGN_NAME)_function
+	signoff run signoff/$(ECO_CONFIG).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/$(ECO_CONFIG)_function
+
+# continuous integration, the README's test command: the sources' checks and the layout's side by side
+ci:
+	$(MAKE) -j 2 ci-sources ci-layout
 	@echo "ci: passed"
 
-# the whole sign-off from a clean checkout, with the project's own checks
+ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate
+
+ci-layout: ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
+	check-abstract eco-scan-sim eco-check-routed test-checks
+
+# the whole sign-off of both configurations from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-signoff: eco-frozen image check-views scan-sim fourstate check-routed check-withdrawn
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
+	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract
+signoff: $(OWN_CHECKS)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
+	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+# the release bars of both configurations, each on its own folder
+release: $(OWN_CHECKS)
+	signoff run signoff/$(DESIGN_NAME).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)_release
+	signoff run signoff/$(ECO_CONFIG).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG)_release
