@@ -41,6 +41,8 @@ from collections import defaultdict
 import numpy
 
 VECTORS = 8192
+# the set that chooses the patch and sixteen that it has not seen
+CHECK_SETS = 17
 MASK = (1 << VECTORS) - 1
 
 
@@ -485,7 +487,7 @@ def main():
         return verify(args, library, base, new, keys, base_sources, new_sources, base_endpoints, new_endpoints)
     if not args.out or not args.tcl:
         parser.error("--out and --tcl are needed to choose a patch")
-    # the vectors choose the patch, and eight sets that it has not seen check it; a vector on which the check finds
+    # the vectors choose the patch, and sixteen sets that it has not seen check it; a vector on which the check finds
     # a difference joins the choosing set, and the patch is chosen again
     values = source_values(sorted(keys, key=str), args.seed)
     used_slots = 0
@@ -526,7 +528,7 @@ def main():
         add_sequential(patch, copier, new, new_sources, new_sequential, library)
 
         # the patched base must now simulate equal to the new netlist at every endpoint, on the vectors that chose the
-        # patch and on eight sets that it has not seen
+        # patch and on sixteen sets that it has not seen
         mismatched, counterexamples = check_patch(args, patch, keys, values, new_signal, base_sources, new_sources,
                                                   base_endpoints, new_endpoints)
 
@@ -585,7 +587,7 @@ def check_patch(args, patch, keys, values, new_signal, base_sources, new_sources
     counterexamples = []
     # every other set holds the new registers at ones, the value that leaves the old function, as after reset
     added = [key for key in keys if key[0] == "reg" and key not in patch_base_keys(patch)]
-    for seed in range(args.seed, args.seed + 9):
+    for seed in range(args.seed, args.seed + CHECK_SETS):
         trial_values = values if seed == args.seed else source_values(sorted(keys, key=str), seed)
         if (seed - args.seed) % 2 == 0 and seed != args.seed:
             for key in added:
@@ -608,7 +610,7 @@ def check_patch(args, patch, keys, values, new_signal, base_sources, new_sources
                 mismatched.append((entry["kind"], entry["name"]))
         if failing and seed != args.seed:
             counterexamples += [(trial_values, index) for index in range(VECTORS) if failing >> index & 1][:32]
-    print(f"eco_patch: {len(mismatched)} endpoints differ on nine sets of vectors")
+    print(f"eco_patch: {len(mismatched)} endpoints differ on {CHECK_SETS} sets of vectors")
     return mismatched, counterexamples
 
 
@@ -632,7 +634,7 @@ def verify(args, library, base, new, keys, base_sources, new_sources, base_endpo
     if mismatched:
         print(f"eco_patch: FAIL verify, {len(mismatched)} endpoints of the patched base differ from the new netlist")
         return 1
-    print("eco_patch: PASS verify, the patched base equals the new netlist on nine sets of vectors")
+    print(f"eco_patch: PASS verify, the patched base equals the new netlist on {CHECK_SETS} sets of vectors")
     return 0
 
 
@@ -752,6 +754,8 @@ GATES = {
 SIDE_COST_LIMIT = 24
 SIDE_CANDIDATES = 24
 NET_CANDIDATES = 400
+# a whole net is the likeliest entry, and a wide stage has thousands of nets in an endpoint's cone
+NET_CANDIDATES_WHOLE = 4000
 
 
 class Copier:
@@ -1000,7 +1004,7 @@ def search_gate(context, key, target, difference, cone, sides, copier, looped_by
                                        difference, siblings)
                 for forcings in found:
                     tried += 1
-                    if tried > NET_CANDIDATES:
+                    if tried > (NET_CANDIDATES_WHOLE if mode == "net" else NET_CANDIDATES):
                         break
                     if mode in ("net", "entry", "mux", "cell pair"):
                         # the endpoint itself first, inside its own cone, and only then everything downstream
@@ -1030,8 +1034,47 @@ def search_gate(context, key, target, difference, cone, sides, copier, looped_by
             if best is not None:
                 if mode == "entry":
                     best = as_multiplexer(best, design, signal, position, compiled, copier)
+                if mode == "net":
+                    best = with_partner(best, design, signal, position, compiled, endpoint_keys, reference_value,
+                                        copier)
                 return best
     return None
+
+
+def with_partner(best, design, signal, position, compiled, endpoint_keys, reference_value, copier):
+    """A net that mends most of the endpoints may share the cells that read it with a net that carries the rest of
+    the change (synthesis split one term in two): both gated alike, where that mends more."""
+    score, side, forcings, changed, mode = best
+    net, _, kind = forcings[0]
+    side_value = copier.new_signal[side]
+    # a partner is read only by cells that also read the net
+    cells = {load for load, _ in design.loads.get(net, ()) if load in position}
+    partners = set()
+    for load in cells:
+        master, pins = design.instances[load]
+        for pin in design.library[master]["inputs"]:
+            other = pins[pin]
+            if other != net and other in signal and all(name in cells for name, _ in design.loads.get(other, ())):
+                partners.add(other)
+    for other in sorted(partners):
+        pair = [(net, None, kind, GATES[kind][1](signal[net], side_value)),
+                (other, None, kind, GATES[kind][1](signal[other], side_value))]
+        result = apply_forcings(design, signal, position, pair, compiled)
+        harm = 0
+        fixed = 0
+        gain = 0
+        for changed_net, changed_value in result.items():
+            for endpoint in endpoint_keys.get(changed_net, ()):
+                before = signal[changed_net] ^ reference_value[endpoint]
+                after = changed_value ^ reference_value[endpoint]
+                if not before:
+                    harm |= after
+                gain += before.bit_count() - after.bit_count()
+                fixed += before != 0 and after == 0
+        if not harm and fixed > score[0]:
+            score = (fixed, gain, -2, score[3])
+            best = (score, side, [(net, None, kind), (other, None, kind)], result, mode)
+    return best
 
 
 def as_multiplexer(best, design, signal, position, compiled, copier):

@@ -21,9 +21,11 @@ place                                                  cells    kind
 pause ports, wanted term of 491 pairs                  491      AO22x1, one multiplexer a pair
 pause ports, wanted term of 21 pairs                   84       AND2x2, OR2x2 on the inputs
                                                                 that carry the term
-stage A headroom choice, register decode, responses    8        AND2x2, OR2x2 on one net
+stage A headroom choice, four pipelines                7        AND2x2, OR2x2 on one net, on two
+                                                                in pipeline 1
+register decode of the new address                     2        AND2x2, OR2x2
 inverters of the enables                               56       INVx1
-enable multiplexers and decodes for the gates above    about    copied from the new synthesis
+enable multiplexers of stage A                         about    copied from the new synthesis
                                                        40
 AXI read data bits 7:0                                 about    copied cones, no entry point
                                                        1,550
