@@ -751,36 +751,9 @@ index 0d86cb0..83f1d8a 100755
  rtl=rtl
  obj=$build/obj
 diff --git a/tests/cases/model_cases.txt b/tests/cases/model_cases.txt
-index 8e78eb1..c74ce95 100644
+index 1cea6fb..c74ce95 100644
 --- a/tests/cases/model_cases.txt
 +++ b/tests/cases/model_cases.txt
-@@ -38,7 +38,7 @@ admit 0 1 1
- nopause 0
- at 15
- admit 0 1 2
--pause 0 1 01 abcd
-+pause 0 1 ff abcd
- at 16
- admit 0 1 1
- nopause 0
-@@ -93,7 +93,7 @@ at 6
- update 0 1 2 3 1000
- at 12
- admit 0 1 2
--pause 0 2 08 0010
-+pause 0 2 ff 0010
- at 13
- admit 0 1 2
- nopause 0
-@@ -109,7 +109,7 @@ at 35
- admit 0 1 2
- nopause 0
- at 36
--pause 0 2 08 0010
-+pause 0 2 ff 0010
- 
- # one pipeline releases while another enqueues near the reserve bound, with the borrow three clocks old
- start
 @@ -157,3 +157,121 @@ admit 0 1 1
  at 19
  word 0 0 10000 0
@@ -904,36 +877,9 @@ index 8e78eb1..c74ce95 100644
 +pause 0 6 04 0010
 +word 50 0 781 0
 diff --git a/tests/cases/model_cases_bad.txt b/tests/cases/model_cases_bad.txt
-index c066f65..0e07c56 100644
+index 2a79270..0e07c56 100644
 --- a/tests/cases/model_cases_bad.txt
 +++ b/tests/cases/model_cases_bad.txt
-@@ -36,7 +36,7 @@ admit 0 1 1
- nopause 0
- at 15
- admit 0 1 2
--pause 0 1 01 abcd
-+pause 0 1 ff abcd
- at 16
- admit 0 1 1
- nopause 0
-@@ -91,7 +91,7 @@ at 6
- update 0 1 2 3 1000
- at 12
- admit 0 1 2
--pause 0 2 08 0010
-+pause 0 2 ff 0010
- at 13
- admit 0 1 2
- nopause 0
-@@ -107,7 +107,7 @@ at 35
- admit 0 1 2
- nopause 0
- at 36
--pause 0 2 08 0010
-+pause 0 2 ff 0010
- 
- # one pipeline releases while another enqueues near the reserve bound, with the borrow three clocks old
- start
 @@ -155,3 +155,121 @@ admit 0 1 1
  at 19
  word 0 0 10000 0
