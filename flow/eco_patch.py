@@ -1012,19 +1012,7 @@ def search_gate(context, key, target, difference, cone, sides, copier, looped_by
                         if local.get(target, signal[target]) != reference_value[key]:
                             continue
                     changed = apply_forcings(design, signal, position, forcings, compiled)
-                    gain = 0
-                    harm = 0
-                    fixed = 0
-                    for changed_net, changed_value in changed.items():
-                        for endpoint in endpoint_keys.get(changed_net, ()):
-                            before = signal[changed_net] ^ reference_value[endpoint]
-                            after = changed_value ^ reference_value[endpoint]
-                            # an endpoint that agreed must still agree; one that differs, and that other places
-                            # also feed, may differ elsewhere until they are gated too
-                            if not before:
-                                harm |= after
-                            gain += before.bit_count() - after.bit_count()
-                            fixed += before != 0 and after == 0
+                    fixed, gain, harm = judge(changed, signal, endpoint_keys, reference_value)
                     if harm or gain <= 0:
                         continue
                     net = forcings[0][0]
@@ -1039,6 +1027,23 @@ def search_gate(context, key, target, difference, cone, sides, copier, looped_by
                                         copier)
                 return best
     return None
+
+
+def judge(changed, signal, endpoint_keys, reference_value):
+    """Endpoints mended, vectors gained, and vectors where an endpoint that agreed comes to differ. An endpoint that
+    differs, and that other places also feed, may differ elsewhere until they are gated too."""
+    fixed = 0
+    gain = 0
+    harm = 0
+    for changed_net, changed_value in changed.items():
+        for endpoint in endpoint_keys.get(changed_net, ()):
+            before = signal[changed_net] ^ reference_value[endpoint]
+            after = changed_value ^ reference_value[endpoint]
+            if not before:
+                harm |= after
+            gain += before.bit_count() - after.bit_count()
+            fixed += before != 0 and after == 0
+    return fixed, gain, harm
 
 
 def with_partner(best, design, signal, position, compiled, endpoint_keys, reference_value, copier):
@@ -1060,17 +1065,7 @@ def with_partner(best, design, signal, position, compiled, endpoint_keys, refere
         pair = [(net, None, kind, GATES[kind][1](signal[net], side_value)),
                 (other, None, kind, GATES[kind][1](signal[other], side_value))]
         result = apply_forcings(design, signal, position, pair, compiled)
-        harm = 0
-        fixed = 0
-        gain = 0
-        for changed_net, changed_value in result.items():
-            for endpoint in endpoint_keys.get(changed_net, ()):
-                before = signal[changed_net] ^ reference_value[endpoint]
-                after = changed_value ^ reference_value[endpoint]
-                if not before:
-                    harm |= after
-                gain += before.bit_count() - after.bit_count()
-                fixed += before != 0 and after == 0
+        fixed, gain, harm = judge(result, signal, endpoint_keys, reference_value)
         if not harm and fixed > score[0]:
             score = (fixed, gain, -2, score[3])
             best = (score, side, [(net, None, kind), (other, None, kind)], result, mode)
