@@ -201,10 +201,10 @@ eco-gds: eco-route
 eco-image: eco-gds
 	@$(ECO_ENV) $(REDO) image "$(ECO_GDS) flow/image.py" "$(ECO_IMAGE)" \
 		env IMAGE_GDS=$(ECO_GDS) IMAGE_OUT=$(ECO_IMAGE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
-	@$(ECO_ENV) $(REDO) patch_image "$(ECO_GDS) $(RESULTS_DIR)/8_route.def $(ECO_RESULTS)/8_route.def flow/eco_image.py" \
+	@$(ECO_ENV) $(REDO) patch_image "$(ECO_GDS) $(RESULTS_DIR)/8_route.def $(ECO_RESULTS)/8_route.def flow/image.py" \
 		"$(ECO_REPORTS)/$(DESIGN_NAME)_patch.png" env IMAGE_GDS=$(ECO_GDS) IMAGE_BASE_DEF=$(RESULTS_DIR)/8_route.def \
 		IMAGE_ECO_DEF=$(ECO_RESULTS)/8_route.def IMAGE_OUT=$(ECO_REPORTS)/$(DESIGN_NAME)_patch.png IMAGE_WIDTH=600 \
-		$(KLAYOUT_CMD) flow/eco_image.py
+		$(KLAYOUT_CMD) flow/image.py
 
 # the patched copy's bench, and its twelve runs on the patched RTL
 eco-bench: eco-src
