@@ -137,10 +137,11 @@ mutants, all and control     28/30, 20/20  28/30, 20/20  28/30, 20/20
 .. image:: 13-eco.png
    :width: 300
 
-The picture marks, in yellow, every cell that release 1.2 adds to release
-1.0's layout: the pause ports of the four pipelines at the right, the stage A
-gates and their repair buffers along the left and centre, and the copied read
-data cones near the AXI slave.
+The picture marks, in yellow, the 3,737 cells that release 1.2 adds to
+release 1.0's layout: the pause ports' multiplexers of the four pipelines in
+the four clusters at the right, the copied read data cones and the stage A
+gates in the left half, and the repair's hold and setup buffers, which are
+spread over the die (929 hold buffers, 374 setup buffers and 138 for slew).
 
 What was not checked, and what failed
 -------------------------------------
