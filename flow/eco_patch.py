@@ -912,37 +912,7 @@ class Copier:
 
 def propagate(design, signal, position, net, value, compiled, within=None):
     # the nets that change downstream when one net takes another value, only inside a cone if one is given
-    library = design.library
-    changed = {net: value}
-    heap = []
-    queued = set()
-
-    def enqueue(source):
-        for load, _ in design.loads.get(source, ()):
-            if load in position and load not in queued:
-                if within is not None and within.isdisjoint(design.outputs[load]):
-                    continue
-                queued.add(load)
-                heapq.heappush(heap, (position[load], load))
-
-    enqueue(net)
-    while heap:
-        _, name = heapq.heappop(heap)
-        master, pins = design.instances[name]
-        cell = library[master]
-        inputs = [changed.get(pins[pin], signal.get(pins[pin])) for pin in cell["inputs"]]
-        for pin, function in cell["outputs"].items():
-            output = pins.get(pin)
-            if output is None:
-                continue
-            key = (master, pin)
-            if key not in compiled:
-                compiled[key] = compile_function(function, cell["inputs"])
-            result = compiled[key](inputs)
-            if result != changed.get(output, signal[output]):
-                changed[output] = result
-                enqueue(output)
-    return changed
+    return apply_forcings(design, signal, position, [(net, None, None, value)], compiled, within=within)
 
 
 def sibling_nets(new, side, copier, every, library):
@@ -1441,6 +1411,20 @@ def entry_rounds(patch, base_sources, values, new, new_signal, new_sources, new_
             # together (the halves of a multiplexer): their combination is a signal too; so is a new register with
             # the new decode that the new netlist combines it with (a read of the new register, say)
             combined = []
+
+            def combine(pair, constant_in):
+                operator, first, second = pair
+                value = GATES[operator][1](new_signal[first], new_signal[second])
+                levels = [GATES[operator][1](neutral[first], neutral[second]) for neutral in neutral_signals]
+                if value in seen_values or value ^ MASK in seen_values or not entropy_ok(value):
+                    return
+                if constant_in(level in (0, MASK) for level in levels) and copier.cost(pair) <= SIDE_COST_LIMIT:
+                    new_signal[pair] = value
+                    for neutral, level in zip(neutral_signals, levels):
+                        neutral[pair] = level
+                    seen_values.add(value)
+                    combined.append(pair)
+
             for register in [net for net in sides if copier.cost(net) == 0][:8]:
                 inverse = ("not", register)
                 new_signal[inverse] = new_signal[register] ^ MASK
@@ -1448,32 +1432,12 @@ def entry_rounds(patch, base_sources, values, new, new_signal, new_sources, new_
                     neutral[inverse] = neutral[register] ^ MASK
                 for partner in copier.register_free_partners(register):
                     for operator, first in (("and", register), ("or", register), ("and", inverse), ("or", inverse)):
-                        pair = (operator, first, partner)
-                        value = GATES[operator][1](new_signal[first], new_signal[partner])
-                        levels = [GATES[operator][1](neutral[first], neutral[partner]) for neutral in neutral_signals]
-                        if value in seen_values or value ^ MASK in seen_values or not entropy_ok(value):
-                            continue
-                        if any(level in (0, MASK) for level in levels) and copier.cost(pair) <= SIDE_COST_LIMIT:
-                            new_signal[pair] = value
-                            for neutral, level in zip(neutral_signals, levels):
-                                neutral[pair] = level
-                            seen_values.add(value)
-                            combined.append(pair)
+                        combine((operator, first, partner), any)
             partial = sides[:2] + [net for net in sides[2:] if copier.cost(net) > 0][-6:]
             for first in range(len(partial)):
                 for second in range(first + 1, len(partial)):
                     for operator in ("and", "or"):
-                        pair = (operator, partial[first], partial[second])
-                        value = GATES[operator][1](new_signal[pair[1]], new_signal[pair[2]])
-                        levels = [GATES[operator][1](neutral[pair[1]], neutral[pair[2]]) for neutral in neutral_signals]
-                        if value in seen_values or value ^ MASK in seen_values or not entropy_ok(value):
-                            continue
-                        if all(level in (0, MASK) for level in levels) and copier.cost(pair) <= SIDE_COST_LIMIT:
-                            new_signal[pair] = value
-                            for neutral, level in zip(neutral_signals, levels):
-                                neutral[pair] = level
-                            seen_values.add(value)
-                            combined.append(pair)
+                        combine((operator, partial[first], partial[second]), all)
             sides += combined
             if not sides:
                 continue
