@@ -72,6 +72,13 @@ minutes for both configurations. Its last lines::
     SIGNOFF PASS hrm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hrm_pfc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``make release`` then ran in the same checkout, with the record that the run
+had written, each configuration with ``--release`` on its own folder, in 33
+minutes::
+
+    SIGNOFF PASS hrm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hrm_pfc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.0's layout in build/flow is identical, DEF for DEF, to the base
 that the history script rebuilt, which was run 10's; its figures equal run
 10's. The ECO's DEF and patch are the same in the work tree, in this checkout

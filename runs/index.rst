@@ -22,7 +22,7 @@ run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   
 10   faa7e1f  release 1.0, PASS   +20.1  0    +8.4  1         0     9,085 um2   60,515
 11   bed0598  ECO sign-off, PASS  +24.5  0    +9.9  104       0     9,444 um2   64,849
 12   8acca14  release 1.1, PASS   +24.5  0    +9.9  104       0     9,444 um2   64,849
-13   5f6277b  ECO 1.2, both PASS  +17.4  0    +9.8            0     9,336 um2   63,141
+13   5f6277b  release 1.2, PASS   +17.4  0    +9.8            0     9,336 um2   63,141
 ===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -49,7 +49,7 @@ eco/pfc_enable, signed off as hrm_pfc, whose figures are in the row. Its
 patch gates release 1.0's nets where the change enters, and adds 3,737
 cells where release 1.1 added 6,596. A whole ``make signoff`` from a clean
 checkout with ``--record`` printed SIGNOFF PASS for both, and ``make
-release`` in the same checkout ran both configurations with the release
+release`` in the same checkout printed SIGNOFF PASS for both with the release
 bars. Overflow was not recorded for this run.
 
 RTL freeze
