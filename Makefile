@@ -40,7 +40,8 @@ ODB = $(RESULTS_DIR)/$(1).odb
 .PHONY: platform synth setup floorplan pdn scan place cts groute route gds image equivalence early check-floorplan \
 	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
 	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
-	eco-check-flow eco-scan-sim eco-fourstate eco-frozen views check-views base-views check-abstract test-checks test-fourstate bench \
+	eco-check-flow eco-scan-sim eco-fourstate eco-frozen eco-analysis views check-views base-views check-abstract test-checks \
+	test-fourstate bench \
 	function ci ci-sources ci-layout signoff release
 
 platform:
@@ -147,6 +148,8 @@ ECO_CONFIG := $(DESIGN_NAME)_pfc
 ECO_DIR := build/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+# where the change enters by a term that the stage builds from base nets (flow/eco_patch.py)
+ECO_ENTRIES := eco/$(ECO)/entries
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.v model/* tb/*.sv tb/*.sh tb/cells/* tests/cases/*))
 ECO_RESULTS := $(ECO_DIR)/results
 ECO_REPORTS := $(ECO_DIR)/reports
@@ -170,15 +173,23 @@ eco-synth: eco-src platform
 
 eco-patch: eco-synth route
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	@$(ECO_ENV) $(REDO) eco_patch "$(RESULTS_DIR)/8_route.v $(ECO_NETLIST) flow/eco_patch.py" "$(ECO_PATCH).tcl $(ECO_PATCH).json" \
-		env PYTHONHASHSEED=0 python3 flow/eco_patch.py --base $(RESULTS_DIR)/8_route.v --new $(ECO_NETLIST) --liberty $(ECO_LIBS) \
-		--ignore-port 'scan_out*' --out $(ECO_PATCH).json --tcl $(ECO_PATCH).tcl
+	@$(ECO_ENV) $(REDO) eco_patch "$(RESULTS_DIR)/8_route.v $(ECO_NETLIST) $(ECO_ENTRIES) flow/eco_patch.py" \
+		"$(ECO_PATCH).tcl $(ECO_PATCH).json" env PYTHONHASHSEED=0 python3 flow/eco_patch.py --base $(RESULTS_DIR)/8_route.v \
+		--new $(ECO_NETLIST) --liberty $(ECO_LIBS) --ignore-port 'scan_out*' --entries $(ECO_ENTRIES) \
+		--out $(ECO_PATCH).json --tcl $(ECO_PATCH).tcl
 
+# setup slack, in ps of the flow's estimate, that the ECO's threshold swaps aim for on the paths that the patch reaches
+ECO_SETUP_MARGIN ?= 14
+# loads beyond which a new cell takes the strongest drive of its kind
+ECO_FANOUT ?= 8
+# new registers and clock gates that one leaf of a clock tree may take
+ECO_LEAF_SINKS ?= 2
 eco: eco-patch
 	@$(ECO_ENV) $(REDO) eco "$(call ODB,8_route) $(REPORTS_DIR)/scan_chains.rpt $(ECO_PATCH).tcl $(SDC_FILES) $(CLOCKED_TCL) flow/eco.tcl" \
 		"$(ECO_RESULTS)/7_groute.odb $(ECO_RESULTS)/7_groute.def" \
 		env ECO_BASE=$(call ODB,8_route) ECO_BASE_CHAINS=$(REPORTS_DIR)/scan_chains.rpt ECO_PATCH_TCL=$(ECO_PATCH).tcl \
-		GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(PNR_CMD) flow/eco.tcl
+		GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_FANOUT=$(ECO_FANOUT) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) $(PNR_CMD) flow/eco.tcl
 
 # the ECO's [frozen] exceptions, committed in signoff/hrm_pfc.eco.toml, which must equal what this build changed
 ECO_REGISTERS := u_config.u_pfc_enable.* u_pipe*.pfc_enable_*
@@ -250,6 +261,14 @@ eco-scan-sim: eco-route
 
 eco-fourstate: eco-src
 	$(FOURSTATE_CMD) --root $(ECO_SRC)
+
+# for the run record, not checks: the ECO's wire by class against release 1.0's, its repair by the paths that it
+# mends, and the patch on the slowest paths in the flow's own timing
+eco-analysis: eco-route
+	python3 scripts/net_lengths.py $(RESULTS_DIR)/8_route.def $(ECO_RESULTS)/8_route.def > $(ECO_REPORTS)/net_lengths.txt
+	python3 scripts/repair_classes.py $(RESULTS_DIR)/8_route.def $(ECO_RESULTS)/8_route.def > $(ECO_REPORTS)/repair_classes.txt
+	CHECK_DB=$(ECO_RESULTS)/8_route.odb CHECK_SPEF=$(ECO_RESULTS)/8_route.spef CHECK_OUT=$(ECO_REPORTS)/patch_paths.rpt \
+		$(PNR_CMD) scripts/patch_paths.tcl
 
 # hand-off views of the ECO'd block
 # each mode and corner's timing model, the block's own timing of the arcs that the check compares with it, and each
@@ -387,7 +406,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
 	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract
-signoff: $(OWN_CHECKS)
+signoff: $(OWN_CHECKS) eco-analysis
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
 

@@ -56,6 +56,10 @@ proc drives_nothing {inst} {
     }
     return 1
 }
+set base_nets {}
+foreach net [$block getNets] {
+    dict set base_nets [$net getName] 1
+}
 foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [[$inst getMaster] getName]
     dict set base_places [$inst getName] [$inst getLocation]
@@ -111,34 +115,6 @@ proc nearest {candidates x y} {
     return $found
 }
 
-# a new cell starts at the mean place of the placed cells that it connects to
-proc place_near {insts} {
-    for {set pass 0} {$pass < 4} {incr pass} {
-        foreach inst $insts {
-            set sum_x 0
-            set sum_y 0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[llength [$net getITerms]] > 40} continue
-                foreach other [$net getITerms] {
-                    set neighbour [$other getInst]
-                    if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-                    lassign [$neighbour getLocation] x y
-                    incr sum_x $x
-                    incr sum_y $y
-                    incr count
-                }
-            }
-            if {$count} {
-                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-                $inst setPlacementStatus PLACED
-            }
-        }
-    }
-}
-place_near $new_cells
 
 # new registers and clock gates, each on the nearest leaf of its clock's tree
 set new_sequential {}
@@ -162,48 +138,217 @@ foreach entry [lsort -index 2 $eco_sequential] {
     }
     lappend new_sequential [list $inst $kind $clock]
 }
-place_near [lmap entry $new_sequential { lindex $entry 0 }]
-
-# clock gates come first, so that a register behind a new gate finds its clock through it
-set domain_of {}
-dict for {clock list} $leaves {
-    foreach leaf $list {
-        dict set domain_of [[lindex $leaf 0] getName] $clock
+# reconnections
+foreach change $eco_reconnect {
+    lassign $change name pin reference
+    set inst [find_object Inst $name]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
     }
+    $iterm disconnect
+    set net [patch_net $reference]
+    $iterm connect $net
+    dict set touched [$net getName] $net
 }
-foreach entry $new_sequential {
-    lassign $entry inst kind clock
-    lassign [$inst getLocation] x y
-    lassign $clock source reference
-    switch $source {
-        tree {
-            set clock_net [nearest [dict get $leaves $reference] $x $y]
-            set domain $reference
-        }
-        net {
-            set clock_net [patch_net $reference]
-            set domain ""
-            foreach iterm [$clock_net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set gate_clock [[[$iterm getInst] findITerm CLK] getNet]
-                    if {$gate_clock ne "NULL" && [dict exists $domain_of [$gate_clock getName]]} {
-                        set domain [dict get $domain_of [$gate_clock getName]]
-                    }
+
+# new cells go where their connections pull them, while release 1.0's cells stay: first each takes the mean place of
+# the pins that it shares nets with, each pin of a net of n pins weighing 1/(n-1), over passes in which the new cells
+# move together; then each moves to the median of its nets' spans, the place that gives its nets the least length
+# with the others where they are. Their nets are final by now (gates, registers and reconnections), and clock and
+# scan pins, joined below, don't pull. A cell that nothing placed reaches stops the stage.
+proc widen {span x y} {
+    if {![llength $span]} {
+        return [list $x $x $y $y]
+    }
+    lassign $span x_min x_max y_min y_max
+    list [expr {min($x_min, $x)}] [expr {max($x_max, $x)}] [expr {min($y_min, $y)}] [expr {max($y_max, $y)}]
+}
+proc median {values} {
+    set values [lsort -real $values]
+    set middle [expr {[llength $values] / 2}]
+    expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}
+}
+proc place_new {insts} {
+    set block [ord::get_db_block]
+    set is_new {}
+    foreach inst $insts {
+        dict set is_new $inst 1
+    }
+    # each net's release 1.0 pins as a sum of places, and its new pins
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $nets $net]} continue
+            set sum_x 0.0
+            set sum_y 0.0
+            set fixed 0
+            set movable {}
+            set span {}
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $is_new $neighbour]} {
+                    lappend movable $neighbour
+                } elseif {[$neighbour isPlaced]} {
+                    set box [$neighbour getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    set span [widen $span $x $y]
+                    incr fixed
                 }
             }
-            if {$domain eq ""} {
-                error "eco: no clock domain found behind [$clock_net getName]"
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} {
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    set span [widen $span $x $y]
+                    incr fixed
+                }
             }
-        }
-        default {
-            error "eco: [$inst getName] is clocked by kept gate $reference, which the stage does not handle"
+            dict set nets $net [list $sum_x $sum_y $fixed $movable $span]
         }
     }
-    [$inst findITerm CLK] connect $clock_net
-    dict set touched [$clock_net getName] $clock_net
-    dict set domain_of [$clock_net getName] $domain
-    dict set sequential_domain [$inst getName] $domain
-    puts $log "clock [$inst getName] [$clock_net getName]"
+    set place {}
+    for {set pass 0} {$pass < 60} {incr pass} {
+        foreach inst $insts {
+            set sum_x 0.0
+            set sum_y 0.0
+            set weight 0.0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![dict exists $nets $net]} continue
+                lassign [dict get $nets $net] net_x net_y fixed movable
+                set pins [expr {$fixed + [llength $movable]}]
+                if {$pins < 2} continue
+                set share [expr {1.0 / ($pins - 1)}]
+                set x [expr {$net_x * $share}]
+                set y [expr {$net_y * $share}]
+                set count $fixed
+                set skipped 0
+                foreach other $movable {
+                    if {$other eq $inst && !$skipped} {
+                        set skipped 1
+                        continue
+                    }
+                    if {[dict exists $place $other]} {
+                        lassign [dict get $place $other] other_x other_y
+                        set x [expr {$x + $other_x * $share}]
+                        set y [expr {$y + $other_y * $share}]
+                        incr count
+                    }
+                }
+                if {$count} {
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    set weight [expr {$weight + $count * $share}]
+                }
+            }
+            if {$weight > 0} {
+                dict set place $inst [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
+            }
+        }
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        foreach inst $insts {
+            if {![dict exists $place $inst]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![dict exists $nets $net]} continue
+                lassign [dict get $nets $net] - - - movable span
+                set skipped 0
+                foreach other $movable {
+                    if {$other eq $inst && !$skipped} {
+                        set skipped 1
+                        continue
+                    }
+                    if {[dict exists $place $other]} {
+                        set span [widen $span {*}[dict get $place $other]]
+                    }
+                }
+                if {[llength $span]} {
+                    lassign $span x_min x_max y_min y_max
+                    lappend xs $x_min $x_max
+                    lappend ys $y_min $y_max
+                }
+            }
+            if {[llength $xs]} {
+                dict set place $inst [list [median $xs] [median $ys]]
+            }
+        }
+    }
+    foreach inst $insts {
+        if {![dict exists $place $inst]} {
+            error "eco: [$inst getName] shares no net with a placed cell"
+        }
+        lassign [dict get $place $inst] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+    }
+}
+place_new [concat $new_cells [lmap entry $new_sequential { lindex $entry 0 }]]
+
+# the synthesis of the change gives its cells the smallest drive, though some drive a signal across a pipeline's ports;
+# a new cell with more than ECO_FANOUT loads takes the strongest drive of its kind, so that the repair need not buffer
+# the net for its load alone
+proc strongest {master} {
+    set db [ord::get_db]
+    if {![regexp {^(.*)x(\d+|\d+p\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> kind drive suffix flavour]} {
+        return $master
+    }
+    foreach candidate {4 3 2} {
+        set stronger [$db findMaster ${kind}x${candidate}${suffix}_$flavour]
+        if {$stronger eq "NULL"} {
+            set stronger [$db findMaster ${kind}x${candidate}_$flavour]
+        }
+        if {$stronger ne "NULL"} {
+            return $stronger
+        }
+    }
+    return $master
+}
+set strengthened 0
+foreach inst [concat $new_cells [lmap entry $new_sequential { lindex $entry 0 }]] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[llength [$net getITerms]] - 1 > $::env(ECO_FANOUT)} {
+            set stronger [strongest [$inst getMaster]]
+            if {$stronger ne [$inst getMaster]} {
+                $inst swapMaster $stronger
+                incr strengthened
+            }
+        }
+    }
+}
+puts "eco: $strengthened new cells with more than $::env(ECO_FANOUT) loads take a stronger drive"
+
+# a leaf of the tree takes at most ECO_LEAF_SINKS new registers or clock gates: a leaf that took all of a pipeline's
+# sixteen came 2.5 ps later, and the hold of the paths that end on its other registers lost as much
+set leaf_added {}
+proc nearest_leaf {candidates x y} {
+    global leaf_added
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net cx cy
+        if {[dict exists $leaf_added $net] && [dict get $leaf_added $net] >= $::env(ECO_LEAF_SINKS)} continue
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set found $net
+        }
+    }
+    if {$best eq ""} {
+        error "eco: every leaf has taken $::env(ECO_LEAF_SINKS) new sinks"
+    }
+    dict incr leaf_added $found
+    return $found
 }
 
 # scan chains of the base, traced from each scan input through buffers to its scan output
@@ -250,11 +395,9 @@ close $base_chains
 
 # scan: each new flip-flop goes just ahead of the nearest plain flip-flop of its clock on one of that clock's
 # shortest chains, so that the chains stay within one flip-flop of each other, and takes that flip-flop's scan enable
-foreach entry $new_sequential {
-    lassign $entry inst kind clock
-    if {$kind ne "reg"} continue
-    lassign [$inst getLocation] x y
-    set domain [dict get $sequential_domain [$inst getName]]
+# (taking that flip-flop's leaf as well drew clock wires across the pipeline, over the clock slew limit)
+proc scan_place {inst domain x y} {
+    global chain_length chain_clock chain_of flops touched log
     set shortest ""
     dict for {index length} $chain_length {
         if {[dict get $chain_clock $index] eq $domain && ($shortest eq "" || $length < $shortest)} {
@@ -263,8 +406,8 @@ foreach entry $new_sequential {
     }
     set candidates {}
     foreach candidate [dict get $flops $domain] {
-        set name [[lindex $candidate 0] getName]
-        if {[dict exists $chain_of $name] && [dict get $chain_length [dict get $chain_of $name]] == $shortest} {
+        set flop [lindex $candidate 0]
+        if {[dict exists $chain_of [$flop getName]] && [dict get $chain_length [dict get $chain_of [$flop getName]]] == $shortest} {
             lappend candidates $candidate
         }
     }
@@ -282,22 +425,58 @@ foreach entry $new_sequential {
         dict set touched [$net getName] $net
     }
     puts $log "chain [$inst getName] ahead of [$next getName]"
+    return $next
 }
 
-# reconnections
-foreach change $eco_reconnect {
-    lassign $change name pin reference
-    set inst [find_object Inst $name]
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set touched [$old getName] $old
+# clock gates come first, so that a register behind a new gate finds its clock through it
+set domain_of {}
+dict for {clock list} $leaves {
+    foreach leaf $list {
+        dict set domain_of [[lindex $leaf 0] getName] $clock
     }
-    $iterm disconnect
-    set net [patch_net $reference]
-    $iterm connect $net
-    dict set touched [$net getName] $net
 }
+foreach entry $new_sequential {
+    lassign $entry inst kind clock
+    lassign [$inst getLocation] x y
+    lassign $clock source reference
+    switch $source {
+        tree {
+            set clock_net [nearest_leaf [dict get $leaves $reference] $x $y]
+            set domain $reference
+        }
+        net {
+            set clock_net [patch_net $reference]
+            set domain ""
+            foreach iterm [$clock_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate_clock [[[$iterm getInst] findITerm CLK] getNet]
+                    if {$gate_clock ne "NULL" && [dict exists $domain_of [$gate_clock getName]]} {
+                        set domain [dict get $domain_of [$gate_clock getName]]
+                    }
+                }
+            }
+            if {$domain eq ""} {
+                error "eco: no clock domain found behind [$clock_net getName]"
+            }
+        }
+        default {
+            error "eco: [$inst getName] is clocked by kept gate $reference, which the stage does not handle"
+        }
+    }
+    [$inst findITerm CLK] connect $clock_net
+    dict set touched [$clock_net getName] $clock_net
+    dict set domain_of [$clock_net getName] $domain
+    dict set sequential_domain [$inst getName] $domain
+    puts $log "clock [$inst getName] [$clock_net getName]"
+}
+foreach entry $new_sequential {
+    lassign $entry inst kind clock
+    if {$kind ne "reg"} continue
+    lassign [$inst getLocation] x y
+    scan_place $inst [dict get $sequential_domain [$inst getName]] $x $y
+}
+
+
 
 # logic that the change leaves without loads
 set removed {}
@@ -407,9 +586,12 @@ proc pull_register_file_clocks {} {
     return $pulled
 }
 
-# repair of the patch: base cells are neither resized nor moved, and the wires of the nets that it changes go
+# repair of the patch: base cells are neither resized nor moved, and only the patch's nets (new, or base nets whose
+# pins it changed) and the repair's own take buffers, so that paths that the patch doesn't reach keep release 1.0's
+# cells, whose hold slack at the repair's margin is the base's own and not the patch's to mend; the wires of the nets
+# that the repair changes go
 proc repair_patch {} {
-    global base_cells repair_cells
+    global base_cells base_nets touched repair_cells
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -418,9 +600,19 @@ proc repair_patch {} {
             $inst setDoNotTouch 1
         }
     }
+    set held {}
+    foreach net [$block getNets] {
+        if {[dict exists $base_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
     repair_design
     repair_timing -setup -skip_cell_moves -skip_placing_again
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
         if {![dict exists $before [$inst getName]]} {
@@ -446,8 +638,9 @@ proc reroute {} {
     estimate_parasitics -global_routing
 }
 
-# up to three rounds, each on the routes of the last
+# up to three rounds, each on the routes of the last, while they gain
 set repair_cells 0
+set last ""
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     pull_register_file_clocks
@@ -456,13 +649,90 @@ for {set round 1} {$round <= 3} {incr round} {
     reroute
     set slack [worst_slack -max]
     puts "eco: repair round $round, worst setup slack [format %.1f $slack] ps"
-    if {$slack >= 0} break
+    if {$slack >= 0 || ($last ne "" && $slack <= $last)} break
+    set last $slack
 }
 
-# base cells may change threshold voltage in place, which keeps their footprint
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_placing_again
-reroute
+# the base cells that the patch's paths run through: forward from every new cell to the registers, clock gates,
+# register files and ports that it reaches, and back from their data inputs through the logic that feeds them
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]}
+}
+proc patch_cone {} {
+    global base_cells
+    set block [ord::get_db_block]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $base_cells [$inst getName]]} {
+            lappend queue $inst
+        }
+    }
+    set seen {}
+    set ends {}
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        if {[dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set other [$load getInst]
+                if {[is_sequential $other]} {
+                    if {[[$load getMTerm] getName] ni {CLK SI SE}} {
+                        dict set ends $load 1
+                    }
+                } elseif {[[$other getMaster] getType] eq "CORE"} {
+                    lappend queue $other
+                }
+            }
+        }
+    }
+    set cone {}
+    set queue {}
+    foreach load [dict keys $ends] {
+        lappend queue [$load getNet]
+    }
+    set visited {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $visited $net]} continue
+        dict set visited $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_sequential $inst] || [dict exists $cone $inst]} continue
+            dict set cone $inst 1
+            foreach input [$inst getITerms] {
+                if {![$input isOutputSignal] && [$input getSigType] eq "SIGNAL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+    puts "eco: the patch reaches [dict size $ends] register and register file inputs, through [dict size $cone] cells"
+    return $cone
+}
+
+# Those base cells may change threshold voltage in place, to a faster flavour: the flavours share footprint and pins, so
+# their wires stay, and no incremental routing session is open, which would remove the wires of every net of a swapped
+# cell. Every other base cell keeps release 1.0's flavour. The aim, ECO_SETUP_MARGIN of the flow's own estimate, keeps
+# release 1.2's setup slack at the sign-off (+17.4 ps), which read about 6 ps above that estimate on run 13's layout.
+set cone [patch_cone]
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && ![dict exists $cone $inst]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+repair_timing -setup -sequence vt_swap -skip_size_down -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_placing_again
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+estimate_parasitics -global_routing
 report_stage_timing eco_repaired
 puts "eco: repair added $repair_cells cells"
 

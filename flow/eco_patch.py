@@ -19,6 +19,11 @@ of these places, tried in this order:
   base net carries, by one multiplexer;
 - two base nets read by one cell.
 
+Before that search, the directed entries of the change (--entries, a file
+beside its patches) are applied: a base register whose new input is its old
+input ORed with a term that no single net of the new synthesis carries, the
+term being built from base nets and the new registers' outputs.
+
 A place must make the endpoint equal to the new netlist, and no endpoint
 that agreed may come to differ. Only endpoints that no place mends take
 their fan-in cone from the new netlist. The result is a JSON patch that
@@ -469,6 +474,7 @@ def main():
     parser.add_argument("--tcl")
     parser.add_argument("--verify", help="check a patch written before instead of choosing one")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--entries", help="directed entries of the change, applied before the search")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -516,6 +522,7 @@ def main():
 
         # gates where the change enters, then copies of the new netlist's cones for the endpoints that no gate mends
         patch = Patch(base, new, library, args.prefix, new_sequential)
+        directed = apply_entries(patch, args.entries, base_sources, new_sequential) if args.entries else []
         gates = entry_rounds(patch, base_sources, values, new, new_signal, new_sources, new_endpoints, base_endpoints,
                              changed_at_start, new_sequential, library)
         gate_cells = len(patch.cells)
@@ -550,6 +557,7 @@ def main():
         "vectors": VECTORS,
         "changed_endpoints": [list(key) for key in changed_at_start],
         "added_endpoints": [list(key) for key in added],
+        "directed_entries": directed,
         "entry_gates": gates,
         "copied_endpoints": patch.copied_endpoints,
         "cells": patch.cells,
@@ -562,7 +570,9 @@ def main():
         json.dump(result, handle, indent=1)
     write_tcl(args.tcl, result)
     print(f"eco_patch: {len(changed_at_start)} endpoints changed, {len(added)} added")
-    print(f"eco_patch: {len(gates)} base nets gated with {gate_cells} cells, {len(patch.copied_endpoints)} endpoints "
+    directed_cells = sum(entry["cells"] for entry in directed)
+    print(f"eco_patch: {len(directed)} registers take a directed entry with {directed_cells} cells")
+    print(f"eco_patch: {len(gates)} base nets gated with {gate_cells - directed_cells} cells, {len(patch.copied_endpoints)} endpoints "
           f"take a copied cone with {len(patch.cells) - gate_cells} cells, {len(patch.sequential)} registers "
           f"and clock gates added, {len(patch.reconnect)} pins reconnected")
     for master in sorted(masters):
@@ -1506,6 +1516,138 @@ def entry_rounds(patch, base_sources, values, new, new_signal, new_sources, new_
         print(f"eco_patch: entry round {round_number}, {len(chosen)} places gated, "
               f"{len(differing)} endpoints differed before it")
     return gates
+
+
+# directed entries: one line each, "or REGISTER = LITERAL & LITERAL ... [for VAR in LOW..HIGH]", where a literal is a
+# register (by its name, base or new), an input port, or a bus of registers compared with a constant
+# (NAME[HIGH:LOW] == VALUE), and ~ negates a register or port; {VAR} in the line takes each index of the range
+ENTRY_LINE = re.compile(r"^or\s+(\S+)\s*=\s*(.+?)(?:\s+for\s+(\w+)\s+in\s+(\d+)\.\.(\d+))?$")
+ENTRY_BUS = re.compile(r"^(\S+)\[(\d+):(\d+)\]\s*==\s*(0x[0-9a-fA-F]+|\d+)$")
+ENTRY_AND = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}
+ENTRY_NOR = {2: "NOR2x1_ASAP7_75t_R", 3: "NOR3x1_ASAP7_75t_R"}
+
+
+def read_entries(path):
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            match = ENTRY_LINE.match(line)
+            if not match:
+                raise ValueError(f"{path}:{number}: can't read the entry: {line}")
+            register, term, variable, low, high = match.groups()
+            for index in (range(int(low), int(high) + 1) if variable else [None]):
+                def fill(text):
+                    return text.replace("{" + variable + "}", str(index)) if variable else text
+                literals = [part.strip() for part in term.split("&")]
+                entries.append({"line": number, "register": fill(register),
+                                 "common": [text for text in literals if not variable or "{" + variable + "}" not in text],
+                                 "own": [fill(text) for text in literals if variable and "{" + variable + "}" in text]})
+    return entries
+
+
+def apply_entries(patch, path, base_sources, new_sequential):
+    """Each entry's register takes OR(its old input, AND(literals)); literals shared by the lines of one range are
+    ANDed once."""
+    library = patch.library
+    by_register = {}
+    for net, (key, function) in base_sources.items():
+        if key[0] in ("reg", "port"):
+            by_register.setdefault(key[1], []).append((net, function))
+    new_by_register = {Design.register(name): name for name, kind in new_sequential.items() if kind == "reg"}
+
+    def source(name, text):
+        # a net that carries the register or port, and whether it carries its complement
+        if name in by_register:
+            net, function = sorted(by_register[name], key=lambda item: (item[1] or "").strip() == "IQN")[0]
+            inverse = function is not None and function.strip() == "IQN"
+            # an input port that reaches its loads through one buffer is taken behind it
+            loads = patch.base.loads.get(net, [])
+            if function is None and len(loads) == 1:
+                load, pin = loads[0]
+                master, pins = patch.base.instances[load]
+                outputs = list(library[master]["outputs"])
+                if len(outputs) == 1 and is_buffer(library[master], outputs[0]):
+                    net = pins[outputs[0]]
+            return reference(net, patch.prefix), inverse
+        if name in new_by_register:
+            instance = new_by_register[name]
+            master = patch.new.instances[instance][0]
+            (pin, function), = library[master]["outputs"].items()
+            return patch.sequential_output(instance, pin), function.strip() == "IQN"
+        raise ValueError(f"entries: {text}: {name} is neither a register nor an input port of the base, nor a new register")
+
+    def literals(text):
+        # (reference, carries the complement of the literal)
+        bus = ENTRY_BUS.match(text)
+        if bus:
+            name, high, low, value = bus.group(1), int(bus.group(2)), int(bus.group(3)), int(bus.group(4), 0)
+            if value >> (high - low + 1):
+                raise ValueError(f"entries: {text}: the constant is wider than the bus")
+            result = []
+            for bit in range(low, high + 1):
+                ref, inverse = source(f"{name}[{bit}]", text)
+                result.append((ref, inverse ^ (not value >> (bit - low) & 1)))
+            return result
+        negate = text.startswith("~")
+        name = text.lstrip("~").strip()
+        ref, inverse = source(name, text)
+        return [(ref, inverse ^ negate)]
+
+    def gate(master, inputs, label):
+        output = patch.net(label)
+        pins = dict(zip("ABCD", inputs)) if len(inputs) > 1 or master.startswith("INV") else {"A": inputs[0]}
+        pins["Y"] = output
+        patch.cells.append({"name": f"{patch.prefix}entry_{output[1]}", "master": master, "from": label, "pins": pins})
+        return output
+
+    def positives(items, label):
+        # every literal as a net that carries it: complements by NOR of up to three, or one inverter
+        result = [ref for ref, inverse in items if not inverse]
+        complements = [ref for ref, inverse in items if inverse]
+        while complements:
+            group, complements = complements[:3], complements[3:]
+            if len(group) == 1:
+                result.append(gate("INVx1_ASAP7_75t_R", group, label))
+            else:
+                result.append(gate(ENTRY_NOR[len(group)], group, label))
+        return result
+
+    def and_down(nets, label, keep):
+        # AND trees until at most keep nets are left
+        while len(nets) > keep:
+            group = nets[:4] if len(nets) - keep >= 3 else nets[:len(nets) - keep + 1]
+            nets = nets[len(group):] + [gate(ENTRY_AND[len(group)], group, label)]
+        return nets
+
+    applied = []
+    common_nets = {}
+    for entry in read_entries(path):
+        label = f"entry line {entry['line']}"
+        key = (entry["line"], tuple(entry["common"]))
+        if key not in common_nets:
+            items = [item for text in entry["common"] for item in literals(text)]
+            common_nets[key] = and_down(positives(items, label), label, 1)
+        cells_before = len(patch.cells)
+        terms = common_nets[key] + positives([item for text in entry["own"] for item in literals(text)], label)
+        terms = and_down(terms, label, 2)
+        instance = register_instance(patch.base, entry["register"])
+        old = patch.base.instances[instance][1]["D"]
+        if len(terms) == 2:
+            output = patch.net(label)
+            patch.cells.append({"name": f"{patch.prefix}entry_{output[1]}", "master": "AO21x1_ASAP7_75t_R",
+                                "from": label, "pins": {"A1": terms[0], "A2": terms[1],
+                                                        "B": reference(old, patch.prefix), "Y": output}})
+        else:
+            output = gate("OR2x2_ASAP7_75t_R", [terms[0], reference(old, patch.prefix)], label)
+        patch.reconnect.append({"inst": instance, "pin": "D", "net": output, "endpoint": ["reg", entry["register"]]})
+        applied.append({"register": entry["register"], "line": entry["line"], "cells": len(patch.cells) - cells_before})
+    shared = sum(1 for cell in patch.cells if cell["from"].startswith("entry line")) - sum(e["cells"] for e in applied)
+    if applied:
+        applied[0]["cells"] += shared
+    return applied
 
 
 def copy_cones(patch, design, copier, endpoints, new_endpoints):
