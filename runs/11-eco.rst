@@ -129,8 +129,8 @@ new cells stand in the free sites nearest their connections, up to 18 um
 away, and the signals of the new registers reach every port of a pipeline.
 
 Not checked: the DRC deck's windows outside this draw, and the 1,832 compare
-points of the ``rtl`` check that rest on random cycles (eqcheck's proof of the
-same netlist covers them).
+points of the ``rtl`` check that rest on random cycles (the equivalence proof
+of the same netlist covers them).
 
 .. image:: 11-eco.png
    :width: 300
