@@ -715,7 +715,7 @@ proc patch_cone {} {
     return $cone
 }
 
-# Those base cells may change threshold voltage in place, to a faster flavour: the flavours share footprint and pins, so
+# Those base cells may change threshold voltage in place, and no smaller size: the flavours share footprint and pins, so
 # their wires stay, and no incremental routing session is open, which would remove the wires of every net of a swapped
 # cell. Every other base cell keeps release 1.0's flavour. The aim, ECO_SETUP_MARGIN of the flow's own estimate, keeps
 # release 1.2's setup slack at the sign-off (+17.4 ps), which read about 6 ps above that estimate on run 13's layout.
