@@ -165,6 +165,21 @@ proc widen {span x y} {
     lassign $span x_min x_max y_min y_max
     list [expr {min($x_min, $x)}] [expr {max($x_max, $x)}] [expr {min($y_min, $y)}] [expr {max($y_max, $y)}]
 }
+# the places found so far of a net's new cells other than inst (once: a cell may sit on a net by two pins)
+proc placed_others {movable inst place} {
+    set found {}
+    set skipped 0
+    foreach other $movable {
+        if {$other eq $inst && !$skipped} {
+            set skipped 1
+            continue
+        }
+        if {[dict exists $place $other]} {
+            lappend found [dict get $place $other]
+        }
+    }
+    return $found
+}
 proc median {values} {
     set values [lsort -real $values]
     set middle [expr {[llength $values] / 2}]
@@ -229,18 +244,11 @@ proc place_new {insts} {
                 set x [expr {$net_x * $share}]
                 set y [expr {$net_y * $share}]
                 set count $fixed
-                set skipped 0
-                foreach other $movable {
-                    if {$other eq $inst && !$skipped} {
-                        set skipped 1
-                        continue
-                    }
-                    if {[dict exists $place $other]} {
-                        lassign [dict get $place $other] other_x other_y
-                        set x [expr {$x + $other_x * $share}]
-                        set y [expr {$y + $other_y * $share}]
-                        incr count
-                    }
+                foreach position [placed_others $movable $inst $place] {
+                    lassign $position other_x other_y
+                    set x [expr {$x + $other_x * $share}]
+                    set y [expr {$y + $other_y * $share}]
+                    incr count
                 }
                 if {$count} {
                     set sum_x [expr {$sum_x + $x}]
@@ -262,15 +270,8 @@ proc place_new {insts} {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || ![dict exists $nets $net]} continue
                 lassign [dict get $nets $net] - - - movable span
-                set skipped 0
-                foreach other $movable {
-                    if {$other eq $inst && !$skipped} {
-                        set skipped 1
-                        continue
-                    }
-                    if {[dict exists $place $other]} {
-                        set span [widen $span {*}[dict get $place $other]]
-                    }
+                foreach position [placed_others $movable $inst $place] {
+                    set span [widen $span {*}$position]
                 }
                 if {[llength $span]} {
                     lassign $span x_min x_max y_min y_max
@@ -329,8 +330,8 @@ foreach inst [concat $new_cells [lmap entry $new_sequential { lindex $entry 0 }]
 }
 puts "eco: $strengthened new cells with more than $::env(ECO_FANOUT) loads take a stronger drive"
 
-# a leaf of the tree takes at most ECO_LEAF_SINKS new registers or clock gates: a leaf that took all of a pipeline's
-# sixteen came 2.5 ps later, and the hold of the paths that end on its other registers lost as much
+# a leaf of the tree takes at most ECO_LEAF_SINKS new registers or clock gates: with all sixteen of pipeline 0 on one
+# leaf (31 sinks in place of 17), the worst hold path at the sign-off, a scan path that ends on that leaf, fell to +5.9 ps
 set leaf_added {}
 proc nearest_leaf {candidates x y} {
     global leaf_added
