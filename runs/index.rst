@@ -23,6 +23,7 @@ run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   
 11   bed0598  ECO sign-off, PASS  +24.5  0    +9.9  104       0     9,444 um2   64,849
 12   8acca14  release 1.1, PASS   +24.5  0    +9.9  104       0     9,444 um2   64,849
 13   5f6277b  release 1.2, PASS   +17.4  0    +9.8            0     9,336 um2   63,141
+14   d5dbf71  release 1.3, PASS   +20.4  0    +8.2            0     9,206 um2   61,384
 ===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the

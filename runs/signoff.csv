@@ -17,15 +17,15 @@ hrm,wire_length_um,430100
 hrm_pfc,bench_admit_latency_cycles,7
 hrm_pfc,bench_cycles,4046
 hrm_pfc,bench_updates_per_ns,3.4014
-hrm_pfc,cell_area_um2,9336.27
+hrm_pfc,cell_area_um2,9205.71
 hrm_pfc,core_area_um2,17729.3
 hrm_pfc,die_area_um2,18923.7
 hrm_pfc,excepted_endpoints,0
 hrm_pfc,exceptions,1
-hrm_pfc,hold_slack_ns,0.009799
+hrm_pfc,hold_slack_ns,0.008247
 hrm_pfc,period_ns,1.176
-hrm_pfc,power_mw,59.1513
-hrm_pfc,setup_slack_ns,0.017419
+hrm_pfc,power_mw,59.0783
+hrm_pfc,setup_slack_ns,0.020391
 hrm_pfc,synth_cells,53634
 hrm_pfc,timed_endpoints,58375
-hrm_pfc,wire_length_um,523164
+hrm_pfc,wire_length_um,444443
