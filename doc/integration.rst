@@ -7,6 +7,21 @@ needs to place it, connect it and time it. The ports and registers are in the
 Traunsee-HRM interface specification, and the behaviour behind them in the
 Traunsee-HRM specification.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 has release 1.2's function, register and views in kind; only
+the ECO that brings the change into release 1.0's routed database is
+smaller. It adds 869 cells (release 1.2: 3,737) and removes none (1,111),
+reroutes 2,256 nets (14,014), and its wire is 444,443 um (523,164), 3.3%
+above release 1.0's (run 14). Setup slack at SS is +20.4 ps (release 1.2
++17.4, release 1.0 +20.1) and hold at FF +8.2 ps (+9.8, +8.4): the paths that
+the change does not reach keep release 1.0's cells, where release 1.2 had
+added hold buffers to some of them. ``hrm.lef`` and ``hrm_pins.csv`` equal
+release 1.0's, as ``make check-abstract`` checks. The timing models are
+re-derived from release 1.3's layout, so chip timing must be run again with
+them, and the scan chains' order changed (see Scan).
+
 Changes in release 1.2
 ----------------------
 
@@ -45,7 +60,7 @@ release 1.0's netlist, and it is much smaller than release 1.1's.
 Views
 -----
 
-``make views`` writes the views of release 1.2, taken from the ECO'd layout,
+``make views`` writes the views of release 1.3, taken from the ECO'd layout,
 into build/eco/pfc_enable/views/, and ``make check-views`` checks that they
 agree with each other. Release 1.0's layout is built in build/flow by ``make
 route``, which writes the routed database, and ``make gds``, which writes
@@ -109,9 +124,9 @@ port, so the reference point of a clock-to-output table lies at 2 fF plus that
 capacitance. At that point the arcs differ from the block's own timing only
 by the timer's interpolation in its nominal tables.
 
-In run 13 the arcs that ``make check-views`` compares lie within 0.5 ps of
-the block's own timing; for example ``adm0_admit`` rises 402.02 ps after
-``clk`` in the slow model of mode ``func``, against 401.58 ps in the block.
+In run 14 the arcs that ``make check-views`` compares lie within 0.5 ps of
+the block's own timing; for example ``adm0_admit`` rises 400.33 ps after
+``clk`` in the slow model of mode ``func``, against 399.87 ps in the block.
 
 ``make check-views`` compares arcs of each model with the block's timing of
 the same paths. A further session of the timer reports those paths for
@@ -173,8 +188,9 @@ the leaves. Release 1.0 has a mean insertion delay of 274 ps (run 10). The
 port budgets count from the mean clock arrival at the block's registers, so
 the top sees the block's insertion delay in the models' arcs.
 
-In release 1.2 (run 13) the mean insertion delay is 277 ps, and the pins of
-each clock's registers lie within 29 ps of their mean arrival.
+In release 1.3 (run 14) the insertion delay is 274 ps, as in release 1.0,
+and the pins of each clock's registers lie within 23 ps of their mean arrival
+in mode ``func`` (release 1.2, run 13: 277 ps and 29 ps).
 
 Resets
 ------
@@ -208,7 +224,7 @@ In mode ``shift`` both clocks run at 10,000 ps. ``scan_en`` is high while the
 chains shift and low in the capture cycle, and it must be low in mode
 ``func``. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
 ``SDFHx1`` has only an inverted output, so a chain may invert along its
-length. The order of each chain of release 1.2 is in
+length. The order of each chain of release 1.3 is in
 build/eco/pfc_enable/reports/scan_chains.rpt, and that of release 1.0 in
 build/flow/reports/scan_chains.rpt. The ECO inserts each new flip-flop into
 a shortest chain of its clock, so the chains of one clock stay within one
@@ -222,10 +238,10 @@ chains    clock        flip-flops in release 1.0
 ========  ===========  ===========================
 
 ========  ===========  ===================================
-chains    clock        flip-flops in release 1.2 (run 13)
+chains    clock        flip-flops in release 1.3 (run 14)
 ========  ===========  ===================================
-0 to 3    ``clk``      1,545 each
-4         ``clk``      1,544
+0         ``clk``      1,544
+1 to 4    ``clk``      1,545 each
 5         ``axi_clk``  1,134
 6, 7      ``axi_clk``  1,135 each
 ========  ===========  ===================================
@@ -255,7 +271,7 @@ so the top has about 0.8% left between its bumps and the block's straps. The
 register files are counted at the specification's 1.5 mW each on top of their
 Liberty power.
 
-In release 1.2 the drop is also 2.21% (run 13), since the ECO adds 2% to
+In release 1.3 the drop is also 2.21% (run 14), since the ECO adds 1.4% to
 the cells and changes no strap.
 
 Register files

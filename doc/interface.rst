@@ -156,10 +156,10 @@ offset   name             bits    access  meaning
                                           4 x pipeline
 =======  ===============  ======  ======  =======================================
 
-PFC_ENABLE and its function come with the ECO eco/pfc_enable, in release 1.2
-as in release 1.1 before it. Release 1.0's RTL in rtl/ has no PFC_ENABLE.
-There 0x0030 is outside the map, so a read or a write returns DECERR, and
-every priority is lossless.
+PFC_ENABLE and its function come with the ECO eco/pfc_enable, in releases 1.2
+and 1.3 as in release 1.1 before them. Release 1.0's RTL in rtl/ has no
+PFC_ENABLE. There 0x0030 is outside the map, so a read or a write returns
+DECERR, and every priority is lossless.
 
 Profiles
 ~~~~~~~~

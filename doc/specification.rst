@@ -137,10 +137,10 @@ priority. The register is one vector for the whole block, because an enable
 per port and priority would take 512 flip-flops (64 ports x 8). Its reset
 value 0xFF makes every priority lossless.
 
-PFC_ENABLE and its function come with the ECO eco/pfc_enable, in release 1.2
-as in release 1.1 before it. Release 1.0's RTL in rtl/ has no PFC_ENABLE.
-There 0x0030 is unmapped (a read or a write returns DECERR), and every
-priority is lossless.
+PFC_ENABLE and its function come with the ECO eco/pfc_enable, in releases 1.2
+and 1.3 as in release 1.1 before them. Release 1.0's RTL in rtl/ has no
+PFC_ENABLE. There 0x0030 is unmapped (a read or a write returns DECERR), and
+every priority is lossless.
 
 Limit
 -----
