@@ -102,6 +102,11 @@ The worst setup path is the known one, a register file's read data through
 stage A into the shared usage, in pipeline 1, which carries three of the
 patch's stage A gates. The worst hold path is a scan path.
 
+Correction, from the analysis for run 14: the sign-off report of this run
+shows no patch cell on that worst setup path. It carries release 1.0's cells
+only, one of which (``_084314_``, NAND2x2) the stage's threshold swaps had
+turned from SLVT to RVT.
+
 Planned against measured
 ------------------------
 

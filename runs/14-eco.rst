@@ -25,9 +25,10 @@ pause ports, wanted term of 491 pairs  491    AO22x1, one multiplexer a pair
 pause ports, wanted term of 21 pairs   84     AND2x2, OR2x2 on the two inputs that carry
                                               the term
 pause ports, inverted enables          37     INVx1
-stage A, headroom choice               8      AND2x2, OR2x2 on whole nets: one in each
-                                              pipeline, two in pipeline 1, and the
-                                              register decode's two
+stage A, headroom choice, and the       8      AND2x2, OR2x2 on whole nets: six in stage
+decode of the new address                     A (one in pipelines 0, 2 and 3, three in
+                                              pipeline 1), two on the decode (write
+                                              error, read response)
 stage A, enable multiplexer and        68     copied from the new synthesis: the
 register write                                multiplexer of ``pfc_enable[a_prio]`` in
                                               each pipeline (AO33, AO331, AO32, OA22)
@@ -97,8 +98,9 @@ The new nets averaged 20 um, against 7 um for release 1.0's. The stage placed
 each new cell at the mean of its placed neighbours before the reconnections
 gave it its loads, and skipped nets of more than 40 pins, so a cell that
 reads only new registers or drives only an enable net had nothing to pull
-it: 32 inverters of the new registers and 34 slew buffers stood at the die's
-lower left corner, with nets up to 197 um long, and the stage A copies of the
+it: 32 inverters of the new registers stood at the die's lower left corner
+and 34 slew buffers along its bottom edge, with nets up to 197 um long, and
+the stage A copies of the
 enable, in all four pipelines, sat beside the configuration register. The
 copied read data cones (1,550 cells over the left half of the die) and the
 repair's 929 hold buffers on release 1.0's own paths added the rest. The
@@ -129,11 +131,14 @@ hold   32     release 1.0's logic, release 1.0's logic
 slew   32     a patch cell, a new register's D
 =====  =====  ================================================================
 
-About 880 of the 929 hold buffers mend paths that no patch cell drives or
-reaches. The stage repaired hold at the flow's margin of 10 ps on every path,
-and release 1.0's own paths that its estimate put between 0 and 10 ps (the
-sign-off read release 1.0's worst at +8.4 ps) took buffers that the change
-did not call for. The largest class is therefore not the patch's.
+Of the 929 hold buffers, 897 sit on chains that release 1.0's cells drive
+and that end only on release 1.0's registers, register files or logic, and
+32 touch a patch cell or a new register. The stage repaired hold at the
+flow's margin of 10 ps on every path, and release 1.0's own paths that its
+estimate put between 0 and 10 ps (the sign-off read release 1.0's worst at
++8.4 ps) took buffers. Release 1.3 gives release 1.0's nets no buffer, and
+the sign-off reads its hold at +8.2 ps, so the change did not call for them:
+the largest class was not the patch's.
 
 How it went
 -----------
@@ -197,9 +202,15 @@ pipeline 0's stage L (``a_port[1]``) through stage A's headroom choice to
 OR2x2 that gates the headroom choice (``eco_gate_eco_n700``), for 26.5 ps;
 the wire into it takes 0.1 ps, so another place would gain well under a
 picosecond, and only a faster cell or a gate merged into release 1.0's
-logic would save more. In run 13 three stage A patch gates sat on the
-block's worst path (+17.4 ps at the sign-off); the threshold swaps on the
-patch's paths have taken the patch's paths off the top.
+logic would save more.
+
+The record of run 13 says that its worst setup path carried three of stage
+A's patch gates. Its sign-off report does not show that: the path (pipeline
+1's register file through stage A into ``shared_usage[27]``, +17.4 ps)
+carries release 1.0's cells only, and one of them, ``_084314_`` (NAND2x2),
+had been turned from SLVT to RVT by the threshold swaps of release 1.2's
+stage, which then reached every release 1.0 cell. In run 14 no path of the
+block is below +20.4 ps.
 
 Planned against measured
 ------------------------
