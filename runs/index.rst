@@ -53,6 +53,18 @@ checkout with ``--record`` printed SIGNOFF PASS for both, and ``make
 release`` in the same checkout printed SIGNOFF PASS for both with the release
 bars. Overflow was not recorded for this run.
 
+Run 14 is release 1.3: the same function and patches as release 1.2, with
+an ECO stage that makes the patch the size of the change. The AXI read data
+takes a directed entry (eco/pfc_enable/entries) in place of copied cones,
+new cells are placed after every connection is made, and the repair buffers
+only the patch's nets, so 869 cells are added and none of release 1.0's is
+removed or moved; 2,256 nets are rerouted and the wire is 444,443 um, within
+the goals that its record planned. A whole ``make signoff`` from a clean
+checkout with ``--record`` printed SIGNOFF PASS for both configurations, and
+``make release`` in the same checkout printed SIGNOFF PASS for both with the
+release bars. The row gives hrm_pfc's figures; hrm's are run 10's. Overflow
+was not recorded for this run.
+
 RTL freeze
 ----------
 
