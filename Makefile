@@ -8,7 +8,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 PLATFORM_DIR := build/platform/asap7
-FLOW_DIR := build/flow
+# release 1.0's flow folder; a grade's make (GRADE below) runs the same stages in a folder of its own
+BASE_FLOW_DIR := build/flow
+FLOW_DIR := $(BASE_FLOW_DIR)
+PLATFORM_STAMP_DIR := $(BASE_FLOW_DIR)/stamps
+PLATFORM_STAMP := $(PLATFORM_STAMP_DIR)/platform.sha
 RESULTS_DIR := $(FLOW_DIR)/results
 REPORTS_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
@@ -41,15 +45,15 @@ ODB = $(RESULTS_DIR)/$(1).odb
 	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
 	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
 	eco-check-flow eco-scan-sim eco-fourstate eco-frozen eco-analysis views check-views base-views check-abstract test-checks \
-	test-fourstate bench \
+	test-fourstate bench grade-src grade-place grade-route grade-gds grade-views grade-ci grade-checks grade-analysis \
 	function ci ci-sources ci-layout signoff release
 
 platform:
-	@$(REDO) platform "flow/platform.sh" "$(PLATFORM_DIR)/lef/$(MACROS).lef" sh flow/platform.sh $(PLATFORM_DIR)
+	@STAMP_DIR=$(PLATFORM_STAMP_DIR) LOG_DIR=$(BASE_FLOW_DIR)/logs $(REDO) platform "flow/platform.sh" "$(PLATFORM_DIR)/lef/$(MACROS).lef" sh flow/platform.sh $(PLATFORM_DIR)
 
 synth: platform
 	@mkdir -p $(SYNTH_DIR)
-	@$(REDO) synth "$(STAMP_DIR)/platform.sha $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk" "$(NETLIST)" $(SYNTH_CMD)
+	@$(REDO) synth "$(PLATFORM_STAMP) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk" "$(NETLIST)" $(SYNTH_CMD)
 
 setup: synth
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR)
@@ -91,7 +95,7 @@ route: groute
 
 # every macro without a layout of its own stays an empty cell in the GDS
 gds: route
-	@$(REDO) gds "$(RESULTS_DIR)/8_route.def $(STAMP_DIR)/platform.sha flow/gds.py" "$(GDS)" \
+	@$(REDO) gds "$(RESULTS_DIR)/8_route.def $(PLATFORM_STAMP) flow/gds.py" "$(GDS)" \
 		env GDS_DEF=$(RESULTS_DIR)/8_route.def GDS_OUT=$(GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
 		$(KLAYOUT_CMD) flow/gds.py
 
@@ -105,8 +109,10 @@ equivalence: route
 	@$(REDO) equivalence "$(RESULTS_DIR)/8_route.v $(RTL_FILES) tools/equivalence.py" "" \
 		$(EQUIV_CMD) $(RESULTS_DIR)/8_route.v $(FLOW_DIR)/equivalence
 
+# the sign-off configuration of the layout in FLOW_DIR
+CONFIG := $(DESIGN_NAME)
 early: place
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/5_place.def --out build/signoff/$(DESIGN_NAME)_early
+	signoff run signoff/$(CONFIG).toml --early $(RESULTS_DIR)/5_place.def --out build/signoff/$(CONFIG)_early
 
 check-floorplan: place
 	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl
@@ -169,7 +175,7 @@ eco-src:
 eco-synth: eco-src platform
 	@mkdir -p $(ECO_DIR)/synth
 	@files="$$(ls $(ECO_SRC)/rtl/*.v)"; $(ECO_ENV) SYNTH_DIR=$(ECO_DIR)/synth NETLIST=$(ECO_NETLIST) RTL_FILES="$$files" \
-		$(REDO) synth "$(STAMP_DIR)/platform.sha $$files $(SDC_FILES) tools/synth.tcl tools/tools.mk" "$(ECO_NETLIST)" $(SYNTH_CMD)
+		$(REDO) synth "$(PLATFORM_STAMP) $$files $(SDC_FILES) tools/synth.tcl tools/tools.mk" "$(ECO_NETLIST)" $(SYNTH_CMD)
 
 eco-patch: eco-synth route
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -205,7 +211,7 @@ eco-route: eco
 		env DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ROUTE_CORES=$(ROUTE_CORES) $(PNR_CMD) flow/route.tcl
 
 eco-gds: eco-route
-	@$(ECO_ENV) $(REDO) gds "$(ECO_RESULTS)/8_route.def $(STAMP_DIR)/platform.sha flow/gds.py" "$(ECO_GDS)" \
+	@$(ECO_ENV) $(REDO) gds "$(ECO_RESULTS)/8_route.def $(PLATFORM_STAMP) flow/gds.py" "$(ECO_GDS)" \
 		env GDS_DEF=$(ECO_RESULTS)/8_route.def GDS_OUT=$(ECO_GDS) GDS_ALLOW_EMPTY="^($(subst $(eval) ,|,$(MACROS)))$$" \
 		$(KLAYOUT_CMD) flow/gds.py
 
@@ -273,19 +279,22 @@ eco-analysis: eco-route
 # hand-off views of the ECO'd block
 # each mode and corner's timing model, the block's own timing of the arcs that the check compares with it, and each
 # mode's constraints come from a session of their own
-VIEWS_DIR := $(ECO_DIR)/views
-VIEWS_WORK_DIR := $(ECO_DIR)/views_work
-VIEWS_TIMING_DIR := $(ECO_REPORTS)/views
+VIEWS_BUILD := $(ECO_DIR)
+VIEWS_ROUTE := eco-route
+VIEWS_DIR := $(VIEWS_BUILD)/views
+VIEWS_WORK_DIR := $(VIEWS_BUILD)/views_work
+VIEWS_TIMING_DIR := $(VIEWS_BUILD)/reports/views
 MODELS := func_slow func_fast shift_slow shift_fast
 VIEW_FILES := $(addprefix $(DESIGN_NAME),.lef .v .spef _pins.csv $(MODELS:%=_%.lib) _func.sdc _shift.sdc)
 SHIFT_SDC_FILES := constraints/hrm_shift.sdc constraints/hrm_ports.sdc constraints/hrm_shift_scan.sdc
-VIEWS_INPUTS := $(ECO_RESULTS)/8_route.odb $(ECO_RESULTS)/8_route.v $(ECO_RESULTS)/8_route.spef $(FLOW_TCL) flow/views.tcl
-VIEWS_PART = $(ECO_ENV) $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(3)" \
+VIEWS_INPUTS := $(addprefix $(VIEWS_BUILD)/results/8_route,.odb .v .spef) $(FLOW_TCL) flow/views.tcl
+VIEWS_PART = env RESULTS_DIR=$(VIEWS_BUILD)/results REPORTS_DIR=$(VIEWS_BUILD)/reports LOG_DIR=$(VIEWS_BUILD)/logs \
+	STAMP_DIR=$(VIEWS_BUILD)/stamps $(REDO) views_$(1) "$(VIEWS_INPUTS) $(2)" "$(3)" \
 	env VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK_DIR=$(VIEWS_WORK_DIR) VIEWS_TIMING_DIR=$(VIEWS_TIMING_DIR) \
 	SDC_FILES="$(2)" $(PNR_CMD) flow/views.tcl
 VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)$(1)
 
-views: eco-route
+views: $(VIEWS_ROUTE)
 	@$(call VIEWS_PART,func_slow,$(SDC_FILES),$(call VIEW,_func_slow.lib))
 	@$(call VIEWS_PART,func_fast,$(SDC_FILES),$(call VIEW,_func_fast.lib))
 	@$(call VIEWS_PART,shift_slow,$(SHIFT_SDC_FILES),$(call VIEW,_shift_slow.lib))
@@ -302,7 +311,7 @@ check-views: views
 	python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_NAME) --timing $(VIEWS_TIMING_DIR)
 
 # release 1.0's abstract and pin order, which the ECO'd block must keep
-BASE_VIEWS_DIR := $(FLOW_DIR)/views
+BASE_VIEWS_DIR := $(BASE_FLOW_DIR)/views
 base-views: route
 	@$(REDO) views_common "$(call ODB,8_route) $(RESULTS_DIR)/8_route.v $(RESULTS_DIR)/8_route.spef $(FLOW_TCL) flow/views.tcl" \
 		"$(BASE_VIEWS_DIR)/$(DESIGN_NAME).lef $(BASE_VIEWS_DIR)/$(DESIGN_NAME)_pins.csv" \
@@ -311,6 +320,50 @@ base-views: route
 
 check-abstract: views base-views
 	sh scripts/check_abstract.sh $(BASE_VIEWS_DIR) $(VIEWS_DIR) $(DESIGN_NAME)
+
+# release 1.4: the 950 MHz grade of release 1.3. Its sources are release 1.3's, the tree with eco/pfc_enable's patches,
+# with the grade's clocks (grades/950/design.patch). The flow's own stages run on them in a folder of their own, from
+# synthesis at the grade's period to the GDS and the views, in release 1.0's outline and pin order.
+GRADE := 950
+GRADE_CONFIG := $(DESIGN_NAME)_$(GRADE)
+GRADE_DIR := build/grade_$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grades/$(GRADE)/*.patch))
+GRADE_SDC_FILES := constraints/hrm_$(GRADE)_func.sdc constraints/hrm_ports.sdc
+# the grade's settings of the flow, each with its reason in the record of its trial
+GRADE_SETTINGS :=
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) CONFIG=$(GRADE_CONFIG) SDC_FILES="$(GRADE_SDC_FILES)" \
+	RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.v)" VIEWS_BUILD=$(GRADE_DIR) VIEWS_ROUTE=route $(GRADE_SETTINGS)
+
+grade-src:
+	@env STAMP_DIR=$(GRADE_DIR)/stamps LOG_DIR=$(GRADE_DIR)/logs $(REDO) grade_src \
+		"$(ECO_SOURCES) $(GRADE_PATCHES) flow/eco_src.sh" "$(GRADE_SRC)/design.json" sh flow/eco_src.sh $(GRADE_SRC) $(GRADE_PATCHES)
+
+# one make of the grade's folder for each goal below, so that no two run the same stage at once
+GRADE_STAGES := place route gds views
+$(GRADE_STAGES:%=grade-%): grade-%: grade-src platform
+	@$(GRADE_MAKE) $*
+
+# for the run records, not checks: setup slack by path class at placement and on the routed layout, and the repair
+# cells by class, release 1.0's and the grade's
+GRADE_REPORTS := $(GRADE_DIR)/reports
+PATH_CLASSES = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(GRADE_DIR)/results REPORTS_DIR=$(GRADE_REPORTS) \
+	SDC_FILES="$(GRADE_SDC_FILES)" $(PNR_CMD) scripts/path_classes.tcl
+grade-analysis: grade-route route
+	CHECK_DB=$(GRADE_DIR)/results/5_place.odb CHECK_OUT=$(GRADE_REPORTS)/path_classes_place.rpt $(PATH_CLASSES)
+	CHECK_DB=$(GRADE_DIR)/results/8_route.odb CHECK_SPEF=$(GRADE_DIR)/results/8_route.spef \
+		CHECK_OUT=$(GRADE_REPORTS)/path_classes_route.rpt $(PATH_CLASSES)
+	python3 scripts/repair_classes.py --layout $(RESULTS_DIR)/8_route.def > $(GRADE_REPORTS)/repair_classes_base.txt
+	python3 scripts/repair_classes.py --layout $(GRADE_DIR)/results/8_route.def > $(GRADE_REPORTS)/repair_classes.txt
+
+# continuous integration: synthesis and the flow to global placement, with early sign-off and the floorplan check
+grade-ci: grade-src platform
+	@$(GRADE_MAKE) early check-floorplan check-flow
+
+# the own checks on the grade's routed layout
+grade-checks: grade-src platform base-views
+	@$(GRADE_MAKE) image scan-sim check-routed check-withdrawn equivalence check-views
+	sh scripts/check_abstract.sh $(BASE_VIEWS_DIR) $(GRADE_DIR)/views $(DESIGN_NAME)
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
@@ -397,7 +450,7 @@ ci:
 
 ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate
 
-ci-layout: ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
+ci-layout: grade-ci ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
 	check-abstract eco-scan-sim eco-check-routed test-checks
 
 # the whole sign-off of both configurations from a clean checkout, with the project's own checks
@@ -405,12 +458,15 @@ ci-layout: ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-ch
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
-	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract
-signoff: $(OWN_CHECKS) eco-analysis
+	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract \
+	grade-checks
+signoff: $(OWN_CHECKS) eco-analysis grade-analysis
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
+	signoff run signoff/$(GRADE_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE_CONFIG) $(SIGNOFF_ARGS)
 
 # the release bars of both configurations, each on its own folder
 release: $(OWN_CHECKS)
 	signoff run signoff/$(DESIGN_NAME).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)_release
 	signoff run signoff/$(ECO_CONFIG).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG)_release
+	signoff run signoff/$(GRADE_CONFIG).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE_CONFIG)_release

@@ -2,10 +2,12 @@
 """The ECO's repair cells classed by the paths that they mend, from release 1.0's routed DEF and the ECO's.
 
     repair_classes.py BASE.def ECO.def
+    repair_classes.py --layout DEF      every repair cell of one layout, such as release 1.0's or the grade's
 
 A repair cell is a cell of the ECO's DEF that is neither in the base nor a patch cell (named eco_*) nor a new
 register nor fill; its kind comes from its name: hold (hold buffers), rebuffer (setup), load_slew (slew and capacitance).
-Each chain of repair cells is followed back to the cell that drives it and on to the pins that it reaches. A chain
+With --layout, every cell named as repair is counted, and drivers and pins are registers, logic, register files
+or ports. Each chain of repair cells is followed back to the cell that drives it and on to the pins that it reaches. A chain
 is classed by that driver (a patch cell, a new register, a base cell, a port, a register file) and by each pin it
 reaches: a flip-flop's D (functional), SI (scan) or SE pin, a register file's pin, a patch cell or a port, with the
 clock of the flip-flop that the pin belongs to. Cells are counted in the class of the chain they belong to.
@@ -39,7 +41,7 @@ def read_def(path):
 
 
 def main(base_path, eco_path):
-    base_masters, _ = read_def(base_path)
+    base_masters = read_def(base_path)[0] if base_path else None
     masters, nets = read_def(eco_path)
     driver = {}
     loads = defaultdict(list)
@@ -60,13 +62,14 @@ def main(base_path, eco_path):
                 input_net.setdefault(inst, net)
 
     def repair_kind(inst):
-        if inst in base_masters or inst.startswith("eco_") or "pfc_enable" in inst \
-                or masters.get(inst, "").startswith(("FILLER", "TAPCELL", "DECAP")):
+        if masters.get(inst, "").startswith(("FILLER", "TAPCELL", "DECAP")):
+            return None
+        if base_masters is not None and (inst in base_masters or inst.startswith("eco_") or "pfc_enable" in inst):
             return None
         for prefix, kind in REPAIR:
             if inst.startswith(prefix):
                 return kind
-        return "other"
+        return "other" if base_masters is not None else None
 
     def cell_class(inst):
         if inst == "PORT":
@@ -74,6 +77,8 @@ def main(base_path, eco_path):
         master = masters.get(inst, "")
         if master.startswith("fakeregfile"):
             return "register file"
+        if base_masters is None:
+            return "register" if master.startswith(("SDFH", "DFF")) else "logic"
         if "pfc_enable" in inst:
             return "new register"
         if inst.startswith("eco_"):
@@ -94,7 +99,7 @@ def main(base_path, eco_path):
         if inst == "PIN":
             return "port"
         kind = cell_class(inst)
-        if kind in ("base register", "new register"):
+        if kind in ("base register", "new register", "register"):
             role = {"D": "D", "SI": "SI (scan)", "SE": "SE"}.get(pin, pin)
             return f"{kind} {role} on {clock_of(inst)}"
         return kind
@@ -153,4 +158,7 @@ def main(base_path, eco_path):
 if __name__ == "__main__":
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
-    main(sys.argv[1], sys.argv[2])
+    if sys.argv[1] == "--layout":
+        main(None, sys.argv[2])
+    else:
+        main(sys.argv[1], sys.argv[2])
