@@ -131,6 +131,11 @@ set report [open $reports/6_cts_macro_clocks.rpt w]
 puts $report [join $moved \n]
 close $report
 
+# the 950 MHz grade orders its scan chains by clock leaf once the leaves are known (flow/restitch.tcl)
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "leaf"} {
+    source [file dirname [info script]]/restitch.tcl
+}
+
 # balance the trees
 # the clocks are timed as synchronous, so the earlier tree gets buffers at its root until the mean arrivals at its
 # registers and at those of the later tree lie within the tolerance, at the slow corner
