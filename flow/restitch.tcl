@@ -83,10 +83,12 @@ for {set index 0} {$index < 8} {incr index} {
             lappend between {*}$repeaters
         }
     }
-    # walk back from scan_out to the last flip-flop's net
+    # walk back from scan_out to the last flip-flop's net; the sink moves back through a repeater only while the
+    # repeater drives nothing but the way to scan_out, since repair shares some with functional loads
     set out [$block findBTerm "scan_out\[$index\]"]
     set net [$out getNet]
     set sink [list port $out]
+    set alone 1
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -96,8 +98,14 @@ for {set index 0} {$index < 8} {incr index} {
         if {![is_repeater [$driver getInst]]} {
             error "restitch: scan_out\[$index\] is driven by [[$driver getInst] getName], no repeater"
         }
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$loads != 1} {
+            set alone 0
+        }
         set iterm [input_iterm [$driver getInst]]
-        set sink [list pin $iterm]
+        if {$alone} {
+            set sink [list pin $iterm]
+        }
         set net [$iterm getNet]
     }
     if {[$driver getInst] ne [lindex $flops end]} {
