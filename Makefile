@@ -82,10 +82,13 @@ CLOCKED_TCL := $(FLOW_TCL) flow/report.tcl
 
 # SCAN_ORDER = leaf orders the scan chains by clock leaf after the tree is built (the grade's setting)
 SCAN_ORDER :=
+# levels of the clock tree above the nearest leaf from which each register file's clock buffer is driven; empty is one
+RF_CLOCK_LEVELS :=
 cts: place
 	@$(REDO) cts "$(call ODB,5_place) $(SDC_FILES) $(CLOCKED_TCL) flow/cts.tcl $(if $(SCAN_ORDER),flow/restitch.tcl)" \
 		"$(call ODB,6_cts)" env CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-		$(if $(SCAN_ORDER),SCAN_ORDER=$(SCAN_ORDER)) $(PNR_CMD) flow/cts.tcl
+		$(if $(SCAN_ORDER),SCAN_ORDER=$(SCAN_ORDER)) $(if $(RF_CLOCK_LEVELS),RF_CLOCK_LEVELS=$(RF_CLOCK_LEVELS)) \
+		$(PNR_CMD) flow/cts.tcl
 
 groute: cts
 	@$(REDO) groute "$(call ODB,6_cts) $(SDC_FILES) $(CLOCKED_TCL) flow/groute.tcl" "$(call ODB,7_groute)" \
@@ -334,7 +337,7 @@ GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grades/$(GRADE)/*.patch))
 GRADE_SDC_FILES := constraints/hrm_$(GRADE)_func.sdc constraints/hrm_ports.sdc
 # the grade's settings of the flow, each with its reason in the record of its trial
-GRADE_SETTINGS := SCAN_ORDER=leaf
+GRADE_SETTINGS := SCAN_ORDER=leaf RF_CLOCK_LEVELS=2
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) CONFIG=$(GRADE_CONFIG) SDC_FILES="$(GRADE_SDC_FILES)" \
 	RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.v)" VIEWS_BUILD=$(GRADE_DIR) VIEWS_ROUTE=route $(GRADE_SETTINGS)
 

@@ -98,6 +98,17 @@ dict for {inst iterms} $pins_of {
     if {$parent eq ""} {
         error "cts: leaf buffer [$best getName] has no input net"
     }
+    # RF_CLOCK_LEVELS above the leaf (the grade's setting; one by default), through the tree's buffers
+    set levels [expr {[info exists ::env(RF_CLOCK_LEVELS)] ? $::env(RF_CLOCK_LEVELS) : 1}]
+    for {set level 1} {$level < $levels} {incr level} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set parent [$input getNet]
+            }
+        }
+    }
 
     # the buffer stands just outside the halo, on the side of the pins
     set box [$inst getBBox]
