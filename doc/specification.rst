@@ -8,7 +8,8 @@ decision for every update exactly seven clocks later, with no backpressure.
 The block keeps byte counters for the 512 port-priority pairs of its four
 pipelines in eight 64x64 1R1W SRAMs (``fakeregfile_64x64``), computes dynamic
 thresholds from the free shared pool, and raises and clears PFC pause for each
-pair. It is implemented flat on ASAP7 at 850 MHz.
+pair. It is implemented flat on ASAP7 at 850 MHz, and as a 950 MHz grade of
+the same function in the same outline and pins (see Clocks and modes).
 
 Ports, registers and the outcome of colliding requests are given in the
 Traunsee-HRM interface specification. This document gives the behaviour, the
@@ -379,6 +380,24 @@ clock        period      note
                          coincide with every second rising edge of ``clk``
 ===========  ==========  ===========================================================
 
+The 950 MHz grade (release 1.4) carries the same function at shorter periods:
+
+===========  ==========  ===========================================================
+clock        period      note
+===========  ==========  ===========================================================
+``clk``      1,052.6 ps  core, 950 MHz
+``axi_clk``  2,105.2 ps  divided from ``clk`` as above
+===========  ==========  ===========================================================
+
+At four updates a clock, the 850 MHz block takes 3.4 updates per ns and the
+grade 3.8. The admit latency stays seven clocks: 8.23 ns at 850 MHz and
+7.37 ns in the grade. Every port budget, the pin skew of 25 ps, the
+uncertainty, the derates and the shift mode at 10,000 ps are the same in ps
+in both, since the far ends and the test controller do not speed up with the
+block; so are the two resets' budgets (588 and 1,176 ps), which come from
+registers outside the block. The grade's register file estimate for the IR
+drop is 1.7 mW each, 1.5 mW scaled with the clock.
+
 Paths between the clocks are timed as synchronous, with no synchroniser. The
 configuration registers are on ``axi_clk``, and the core reads them directly.
 The divider and the ``axi_clk`` branch lie outside the block, so the edges of
@@ -419,7 +438,11 @@ side its budget is the period less uncertainty, skew and scan flip-flop setup,
 divided by the 1.05 derate, less the SRAM's clock-to-output (218 ps typical,
 240 ps with the 10% derate on a typical-only view):
 
-    (1,176 - 35 - 30 - 35) / 1.05 - 240 = 785 ps for wire and logic.
+    (1,176 - 35 - 30 - 35) / 1.05 - 240 = 785 ps for wire and logic,
+
+and in the 950 MHz grade
+
+    (1,052.6 - 35 - 30 - 35) / 1.05 - 240 = 667 ps.
 
 The compares against guarantee, limit and headroom size run beside the three
 sums, and the channel between the two banks of a pipeline holds all of stage
