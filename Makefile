@@ -459,7 +459,7 @@ ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate
 ci-layout: grade-ci ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
 	check-abstract eco-scan-sim eco-check-routed test-checks
 
-# the whole sign-off of both configurations from a clean checkout, with the project's own checks
+# the whole sign-off of the three configurations from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
@@ -471,8 +471,18 @@ signoff: $(OWN_CHECKS) eco-analysis grade-analysis
 	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE_CONFIG) $(SIGNOFF_ARGS)
 
-# the release bars of both configurations, each on its own folder
+# the release bars of the three configurations, each on its own folder
+# The three runs go side by side, each with its own folder and log, since most of a run is the DRC deck on one
+# thread; they write nothing to the record. Each log is printed when all have ended, and one that fails fails make.
+RELEASE_CONFIGS := $(DESIGN_NAME) $(ECO_CONFIG) $(GRADE_CONFIG)
+RELEASE_CORES ?= 5
 release: $(OWN_CHECKS)
-	signoff run signoff/$(DESIGN_NAME).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)_release
-	signoff run signoff/$(ECO_CONFIG).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG)_release
-	signoff run signoff/$(GRADE_CONFIG).toml --release -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE_CONFIG)_release
+	@mkdir -p build/signoff
+	@for config in $(RELEASE_CONFIGS); do \
+		{ signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff/$${config}_release \
+			> build/signoff/$${config}_release.log 2>&1; echo $$? > build/signoff/$${config}_release.exit; } & \
+	done; wait; status=0; for config in $(RELEASE_CONFIGS); do \
+		echo "signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff/$${config}_release"; \
+		cat build/signoff/$${config}_release.log; \
+		test "$$(cat build/signoff/$${config}_release.exit)" = 0 || status=1; \
+	done; exit $$status

@@ -24,6 +24,8 @@ run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   
 12   8acca14  release 1.1, PASS   +24.5  0    +9.9  104       0     9,444 um2   64,849
 13   5f6277b  release 1.2, PASS   +17.4  0    +9.8            0     9,336 um2   63,141
 14   d5dbf71  release 1.3, PASS   +20.4  0    +8.2            0     9,206 um2   61,384
+15   4a7b718  grade trial,        +9.8   0    +9.0            0     9,279 um2   60,791
+              sign-off
 ===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -64,6 +66,12 @@ checkout with ``--record`` printed SIGNOFF PASS for both configurations, and
 ``make release`` in the same checkout printed SIGNOFF PASS for both with the
 release bars. The row gives hrm_pfc's figures; hrm's are run 10's. Overflow
 was not recorded for this run.
+
+Run 15 is the trial of release 1.4, the 950 MHz grade (signoff/hrm_950.toml):
+release 1.3's sources synthesized and laid out afresh at 1,052.6 ps by the
+flow's own stages, signed off in the work tree without ``--record``. Every
+check passed but ``record``, which had no row for the grade yet. Its record
+holds the path classes, the plan and its goals, and the plan's own runs.
 
 RTL freeze
 ----------

@@ -73,3 +73,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole words, so address bits 1:0 are ignored, and no register is wider than 26 bits"
 
+# the grade's own targets on what it trades for speed, from the plan in the record of run 15: the plan run's cell
+# area of 9,106 um2 plus 1%, and the trial's power of 66.3 mW plus 1%, since the plan removes cells
+[[goal]]
+figure = "cell_area_um2"
+max = 9200
+
+[[goal]]
+figure = "power_mw"
+max = 67.0
