@@ -207,21 +207,17 @@ foreach clock {clk axi_clk} {
 }
 
 # reconnect: each scan input to the QN net of the flip-flop before it, the first to the chain's head net, and the pin
-# toward scan_out to the last flip-flop's QN net
-proc qn_net {inst} {
-    set iterm [$inst findITerm QN]
-    if {[$iterm getNet] eq "NULL"} {
-        $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    }
-    $iterm getNet
-}
+# toward scan_out to the last flip-flop's QN net (every QN has a net once stitched)
 set lines {}
 dict for {index order} $stitched {
     lassign [dict get $chains $index] clock head flops sink
     set previous $head
     foreach inst $order {
         [$inst findITerm SI] connect $previous
-        set previous [qn_net $inst]
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            error "restitch: [$inst getName] has no net on QN"
+        }
     }
     lassign $sink kind object
     if {$kind eq "port"} {
@@ -246,8 +242,8 @@ foreach inst [lreverse $between] {
 set after [cross_leaf_links [dict map {index order} $stitched { list {} {} $order }]]
 puts "restitch: links between leaves $before before, $after after; $removed repeaters of old links removed"
 
-set report [open $reports/scan_chains.rpt w]
-puts $report "chain clock length first last"
-puts $report [join $lines \n]
-close $report
+# the chains' report of flow/stitch.tcl, written anew
+set channel [open $reports/scan_chains.rpt w]
+puts $channel [join [linsert $lines 0 "chain clock length first last"] \n]
+close $channel
 puts "restitch: [join $lines {; }]"
