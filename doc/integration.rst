@@ -7,6 +7,39 @@ needs to place it, connect it and time it. The ports and registers are in the
 Traunsee-HRM interface specification, and the behaviour behind them in the
 Traunsee-HRM specification.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds a 950 MHz grade of release 1.3 (``hrm_950``): the same
+function, registers and ports, laid out afresh at a ``clk`` period of
+1,052.6 ps (``axi_clk`` 2,105.2 ps) in release 1.0's outline, pins and pin
+order, so that it drops into the same slot of the chip's floorplan. Release
+1.3 stays the 850 MHz block, unchanged. The two grades' views differ as
+follows; each set comes from its own layout and must not be mixed with the
+other's.
+
+==================  ==============================================  ==============================================
+view                850 MHz, release 1.3                            950 MHz grade, release 1.4
+==================  ==============================================  ==============================================
+folder              build/eco/pfc_enable/views (``make views``)     build/grade_950/views (``make grade-views``)
+``hrm.gds``         build/eco/pfc_enable/results                    build/grade_950/results (``make grade-gds``)
+``hrm.lef``,        release 1.0's                                   equal to release 1.0's (``make grade-checks``
+``hrm_pins.csv``                                                    compares them)
+timing models       timed at 850 MHz                                timed at 950 MHz
+``hrm_func.sdc``    periods 1,176 and 2,352 ps                      periods 1,052.6 and 2,105.2 ps; port budgets
+                                                                    the same in ps
+``hrm_shift.sdc``   10,000 ps                                       the same
+``hrm.v``,          release 1.0's netlist with the ECO              the grade's own netlist and parasitics
+``hrm.spef``
+scan chains         release 1.0's order, the ECO's flip-flops       ordered by clock leaf; same count, clocks,
+                    added                                           lengths and ports
+==================  ==============================================  ==============================================
+
+In the grade the register files are clocked from two levels of the tree
+above their nearest leaf, about 40 ps earlier than in release 1.0's tree, and
+the register file power estimate for the IR drop is 1.7 mW each. The figures
+of the grade, from its signing run, are in the sections below.
+
 Changes in release 1.3
 ----------------------
 
@@ -192,12 +225,19 @@ In release 1.3 (run 14) the insertion delay is 274 ps, as in release 1.0,
 and the pins of each clock's registers lie within 23 ps of their mean arrival
 in mode ``func`` (release 1.2, run 13: 277 ps and 29 ps).
 
+The 950 MHz grade runs ``clk`` at 1,052.6 ps and ``axi_clk`` at 2,105.2 ps,
+with the same relation and the same 25 ps between the pins. Its trees are
+built afresh with release 1.0's settings, but each register file's clock
+buffer hangs two levels above its nearest leaf; its mean insertion delay is
+265 ps at SS and the sign-off's port skew 21 ps (run 16).
+
 Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are active low and synchronous to ``clk`` and
 ``axi_clk``. Each must come from a register of its own clock outside the
 block, with at most half of its clock period outside (588 ps and 1,176 ps).
+The 950 MHz grade keeps the same budgets in ps.
 
 Port budgets
 ------------
@@ -212,6 +252,9 @@ ports               clock          budget outside the block, mode ``func``
 ``rst_n``           ``clk``        588 ps
 ``axi_rst_n``       ``axi_clk``    1,176 ps
 ==================  =============  ===============================================
+
+The 950 MHz grade keeps every budget of this table in ps, against its
+shorter periods.
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
 output to drive 2 fF. Hold is met with inputs that change at the clock edge
@@ -246,6 +289,10 @@ chains    clock        flip-flops in release 1.3 (run 14)
 6, 7      ``axi_clk``  1,135 each
 ========  ===========  ===================================
 
+The 950 MHz grade's chains have release 1.3's lengths, but each clock
+domain's flip-flops are ordered by clock leaf once the tree is built, so the
+order differs; it is in build/grade_950/reports/scan_chains.rpt.
+
 In the mode ``shift`` models, the arcs of ``scan_in[i]`` and ``scan_out[i]``
 are related to the clock of chain i, and ``scan_en`` has setup and hold arcs
 to both clocks. The constraints time every scan port against ``clk``, with
@@ -273,6 +320,11 @@ Liberty power.
 
 In release 1.3 the drop is also 2.21% (run 14), since the ECO adds 1.4% to
 the cells and changes no strap.
+
+The 950 MHz grade counts the register files at 1.7 mW each, the estimate
+scaled with the clock, and drops 2.47% on the worst rail (run 16), with
+release 1.0's grid; its power at the workload is 66.0 mW, 55.6 mW of it in
+the register files.
 
 Register files
 --------------

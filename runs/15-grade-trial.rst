@@ -134,14 +134,19 @@ setting              flow estimate   hold buffers  cell area   setup, SS   hold,
 ===================  ==============  ============  ==========  ==========  ===========
 trial (none)         +5.3 ps         2,916         9,278.8     +9.8 ps     +9.0 ps
 SCAN_ORDER=leaf      +14.6 ps        2,191         9,249.7     see below   see below
-and RF_CLOCK_LEVELS  +12.5 ps        1,534         9,106.3     +18.8 ps    +10.1 ps
+and RF_CLOCK_LEVELS  +12.5 ps        1,534         9,106.3     +18.8 ps    +9.6 ps
 = 2
 and RF_CLOCK_LEVELS  +10.8 ps        1,227         not run     not run     not run
 = 3
 ===================  ==============  ============  ==========  ==========  ===========
 
 Cell area is in um2, summed from the routed DEF and the cells' LEF sizes as
-the sign-off counts it (the trial's sum equals its figure).
+the sign-off counts it (the trial's sum equals its figure). The sign-off of
+the plan run (both settings) passed every check but ``record``, on a copy
+of signoff/hrm_950.toml that named its files, with 66.0 mW, 1.13 mW of
+leakage, an IR drop of 2.47%, 59,349 placed cells and 444,954 um of wire;
+a commit message of its setting gives +10.1 ps for its hold, which was the
+worst ``axi_clk`` path, while the block's worst is +9.6 ps.
 
 Leaf order cut the links between leaves from 5,836 to 525 and the hold
 buffers on scan paths from 1,200 to 159. The register files two levels up

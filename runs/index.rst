@@ -24,8 +24,9 @@ run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   
 12   8acca14  release 1.1, PASS   +24.5  0    +9.9  104       0     9,444 um2   64,849
 13   5f6277b  release 1.2, PASS   +17.4  0    +9.8            0     9,336 um2   63,141
 14   d5dbf71  release 1.3, PASS   +20.4  0    +8.2            0     9,206 um2   61,384
-15   4a7b718  grade trial,        +9.8   0    +9.0            0     9,279 um2   60,791
+15   4a7b718  grade trial,        +9.8   0    +9.0  1         0     9,279 um2   60,791
               sign-off
+16   b8f5472  release 1.4, PASS   +18.8  0    +9.6  2         0     9,106 um2   59,349
 ===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -72,6 +73,14 @@ release 1.3's sources synthesized and laid out afresh at 1,052.6 ps by the
 flow's own stages, signed off in the work tree without ``--record``. Every
 check passed but ``record``, which had no row for the grade yet. Its record
 holds the path classes, the plan and its goals, and the plan's own runs.
+
+Run 16 is release 1.4: from a clean checkout with ``--record``, ``make
+signoff`` built all three configurations and printed SIGNOFF PASS for each,
+and ``make release`` in the same checkout printed SIGNOFF PASS for each with
+the release bars. Its row gives the grade's figures (hrm_950); hrm's and
+hrm_pfc's are those of runs 10 and 14, whose routed DEFs it rebuilt byte for
+byte. The overflow of runs 15 and 16 is the grade's, which detailed routing
+cleared.
 
 RTL freeze
 ----------

@@ -14,6 +14,21 @@ hrm,setup_slack_ns,0.020144
 hrm,synth_cells,52362
 hrm,timed_endpoints,58012
 hrm,wire_length_um,430100
+hrm_950,bench_admit_latency_cycles,7
+hrm_950,bench_cycles,4046
+hrm_950,bench_updates_per_ns,3.8001
+hrm_950,cell_area_um2,9106.26
+hrm_950,core_area_um2,17729.3
+hrm_950,die_area_um2,18923.7
+hrm_950,excepted_endpoints,0
+hrm_950,exceptions,1
+hrm_950,hold_slack_ns,0.00961
+hrm_950,period_ns,1.0526
+hrm_950,power_mw,66.0255
+hrm_950,setup_slack_ns,0.018777
+hrm_950,synth_cells,52597
+hrm_950,timed_endpoints,58375
+hrm_950,wire_length_um,444954
 hrm_pfc,bench_admit_latency_cycles,7
 hrm_pfc,bench_cycles,4046
 hrm_pfc,bench_updates_per_ns,3.4014
