@@ -118,9 +118,11 @@ Two changes, each tried on its own before the signing run:
 Nothing else of release 1.0's floorplan, register file places, grid or
 tree settings changes. Goals for the signing run, in signoff/hrm_950.toml,
 from the plan runs below: cell area at most 9,200 um2, from the plan run's
-9,106.3 um2 (the trial's 9,278.8 less 1,382 hold buffers, plus 1%), and
-power at most 67.0 mW, the trial's 66.3 mW plus 1%, since the plan removes
-cells and the register files' power, 55.6 mW of it, does not move.
+9,106.3 um2 (the trial's 9,278.8 with 1,382 fewer hold buffers), plus 1%,
+and power at most 67.0 mW, the trial's 66.3 mW plus 1%, since the plan
+removes cells and the register files' power, 55.6 mW of it, does not move.
+The power goal was committed before the plan run's own power (66.0 mW) had
+been read.
 
 Plan runs
 ---------
@@ -133,7 +135,7 @@ slack where it was run:
 setting              flow estimate   hold buffers  cell area   setup, SS   hold, FF
 ===================  ==============  ============  ==========  ==========  ===========
 trial (none)         +5.3 ps         2,916         9,278.8     +9.8 ps     +9.0 ps
-SCAN_ORDER=leaf      +14.6 ps        2,191         9,249.7     see below   see below
+SCAN_ORDER=leaf      +14.6 ps        2,191         9,249.7     +12.4 ps    +10.0 ps
 and RF_CLOCK_LEVELS  +12.5 ps        1,534         9,106.3     +18.8 ps    +9.6 ps
 = 2
 and RF_CLOCK_LEVELS  +10.8 ps        1,227         not run     not run     not run
@@ -142,7 +144,9 @@ and RF_CLOCK_LEVELS  +10.8 ps        1,227         not run     not run     not r
 
 Cell area is in um2, summed from the routed DEF and the cells' LEF sizes as
 the sign-off counts it (the trial's sum equals its figure). The sign-off of
-the plan run (both settings) passed every check but ``record``, on a copy
+the setting ``SCAN_ORDER=leaf`` alone (with the stage mended as below)
+passed every check but ``record``, with 66.4 mW. That of the plan run (both
+settings) passed every check but ``record``, on a copy
 of signoff/hrm_950.toml that named its files, with 66.0 mW, 1.13 mW of
 leakage, an IR drop of 2.47%, 59,349 placed cells and 444,954 um of wire;
 a commit message of its setting gives +10.1 ps for its hold, which was the
@@ -173,7 +177,5 @@ Not checked
 
 - The trial's layout was signed off in the work tree, not from a clean
   checkout, and without ``--record``.
-- The setting ``SCAN_ORDER=leaf`` alone was not signed off after the fix
-  above; its flow figures are from the fixed stage.
 - Synthesis options (adder maps, effort) and the threshold flavour order
   were not tried, since the trial met timing with the flow's own repair.
