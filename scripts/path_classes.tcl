@@ -1,6 +1,6 @@
 # Setup slack by path class, for the run records of the 950 MHz grade: on a placed database with placement
 # parasitics and ideal clocks, or on a routed one with its extracted parasitics and the built tree, at SS.
-#   CHECK_DB=X.odb [CHECK_SPEF=X.spef] CHECK_OUT=FILE laypnr -exit scripts/path_classes.tcl
+#   CHECK_DB=X.odb [CHECK_SPEF=X.spef] CHECK_OUT=FILE, run by the router as make grade-analysis does
 # Classes, by the timing budgets of the specification: the register files' read data through the bank select and
 # forwarding into stage A; stage A's compares (the admit, pool and refusal decisions); stage A's sums (the new word,
 # the pipeline's shared usage and the port's headroom usage); the reserve and shared-pool totals (pool view); the
