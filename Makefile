@@ -45,7 +45,7 @@ ODB = $(RESULTS_DIR)/$(1).odb
 	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
 	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
 	eco-check-flow eco-scan-sim eco-fourstate eco-frozen eco-analysis views check-views base-views check-abstract test-checks \
-	test-fourstate bench grade-src grade-place grade-route grade-gds grade-views grade-ci grade-checks grade-analysis \
+	test-fourstate bench $(foreach build,grade lp,$(addprefix $(build)-,src place route gds views ci checks analysis)) \
 	function ci ci-sources ci-layout signoff release
 
 platform:
@@ -84,11 +84,13 @@ CLOCKED_TCL := $(FLOW_TCL) flow/report.tcl
 SCAN_ORDER :=
 # levels of the clock tree above the nearest leaf from which each register file's clock buffer is driven; empty is one
 RF_CLOCK_LEVELS :=
+# register file clock pins driven by clock gates of their own, and how (flow/cts.tcl; release 1.5's setting)
+RF_CLOCK_GATES :=
 cts: place
 	@$(REDO) cts "$(call ODB,5_place) $(SDC_FILES) $(CLOCKED_TCL) flow/cts.tcl $(if $(SCAN_ORDER),flow/restitch.tcl)" \
 		"$(call ODB,6_cts)" env CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 		$(if $(SCAN_ORDER),SCAN_ORDER=$(SCAN_ORDER)) $(if $(RF_CLOCK_LEVELS),RF_CLOCK_LEVELS=$(RF_CLOCK_LEVELS)) \
-		$(PNR_CMD) flow/cts.tcl
+		$(if $(RF_CLOCK_GATES),RF_CLOCK_GATES=$(RF_CLOCK_GATES)) $(PNR_CMD) flow/cts.tcl
 
 groute: cts
 	@$(REDO) groute "$(call ODB,6_cts) $(SDC_FILES) $(CLOCKED_TCL) flow/groute.tcl" "$(call ODB,7_groute)" \
@@ -327,49 +329,58 @@ base-views: route
 check-abstract: views base-views
 	sh scripts/check_abstract.sh $(BASE_VIEWS_DIR) $(VIEWS_DIR) $(DESIGN_NAME)
 
-# release 1.4: the 950 MHz grade of release 1.3. Its sources are release 1.3's, the tree with eco/pfc_enable's patches,
-# with the grade's clocks (grades/950/design.patch). The flow's own stages run on them in a folder of their own, from
-# synthesis at the grade's period to the GDS and the views, in release 1.0's outline and pin order.
-GRADE := 950
-GRADE_CONFIG := $(DESIGN_NAME)_$(GRADE)
-GRADE_DIR := build/grade_$(GRADE)
-GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grades/$(GRADE)/*.patch))
-GRADE_SDC_FILES := constraints/hrm_$(GRADE)_func.sdc constraints/hrm_ports.sdc
-# the grade's settings of the flow, each with its reason in the record of its trial
-GRADE_SETTINGS := SCAN_ORDER=leaf RF_CLOCK_LEVELS=2
-GRADE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) CONFIG=$(GRADE_CONFIG) SDC_FILES="$(GRADE_SDC_FILES)" \
-	RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.v)" VIEWS_BUILD=$(GRADE_DIR) VIEWS_ROUTE=route $(GRADE_SETTINGS)
+# Builds laid out afresh from release 1.3's sources, the tree with eco/pfc_enable's patches, and patches of their own
+# on top. The flow's own stages run on each copy in a folder of its own, from synthesis to the GDS and the views, in
+# release 1.0's outline and pin order, through one make of that folder for each goal, so that no two goals run the
+# same stage at once. Each build's settings of the flow have their reasons in the record of its trial.
+# $(1) prefix of the goals, $(2) sign-off configuration, $(3) folder, $(4) own patches, $(5) constraints of mode func,
+# $(6) settings of the flow
+define LAYOUT_BUILD
+$(1)_MAKE = $$(MAKE) --no-print-directory FLOW_DIR=$(3) CONFIG=$(2) SDC_FILES="$(5)" \
+	RTL_FILES="$$$$(echo $(3)/src/rtl/*.v)" VIEWS_BUILD=$(3) VIEWS_ROUTE=route $(6)
 
-grade-src:
-	@env STAMP_DIR=$(GRADE_DIR)/stamps LOG_DIR=$(GRADE_DIR)/logs $(REDO) grade_src \
-		"$(ECO_SOURCES) $(GRADE_PATCHES) flow/eco_src.sh" "$(GRADE_SRC)/design.json" sh flow/eco_src.sh $(GRADE_SRC) $(GRADE_PATCHES)
+$(1)-src:
+	@env STAMP_DIR=$(3)/stamps LOG_DIR=$(3)/logs $$(REDO) $(1)_src \
+		"$$(ECO_SOURCES) $$(ECO_PATCHES) $(4) flow/eco_src.sh" "$(3)/src/design.json" sh flow/eco_src.sh $(3)/src $$(ECO_PATCHES) $(4)
 
-# one make of the grade's folder for each goal below, so that no two run the same stage at once
-GRADE_STAGES := place route gds views
-$(GRADE_STAGES:%=grade-%): grade-%: grade-src platform
-	@$(GRADE_MAKE) $*
+$(1)-place $(1)-route $(1)-gds $(1)-views: $(1)-%: $(1)-src platform
+	@$$($(1)_MAKE) $$*
 
-# for the run records, not checks: setup slack by path class at placement and on the routed layout, and the repair
-# cells by class, release 1.0's and the grade's
-GRADE_REPORTS := $(GRADE_DIR)/reports
-PATH_CLASSES = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(GRADE_DIR)/results REPORTS_DIR=$(GRADE_REPORTS) \
-	SDC_FILES="$(GRADE_SDC_FILES)" $(PNR_CMD) scripts/path_classes.tcl
-grade-analysis: grade-route route
-	CHECK_DB=$(GRADE_DIR)/results/5_place.odb CHECK_OUT=$(GRADE_REPORTS)/path_classes_place.rpt $(PATH_CLASSES)
-	CHECK_DB=$(GRADE_DIR)/results/8_route.odb CHECK_SPEF=$(GRADE_DIR)/results/8_route.spef \
-		CHECK_OUT=$(GRADE_REPORTS)/path_classes_route.rpt $(PATH_CLASSES)
-	python3 scripts/repair_classes.py --layout $(RESULTS_DIR)/8_route.def > $(GRADE_REPORTS)/repair_classes_base.txt
-	python3 scripts/repair_classes.py --layout $(GRADE_DIR)/results/8_route.def > $(GRADE_REPORTS)/repair_classes.txt
+# for the run records, not checks: setup slack by path class at placement and on the routed layout, the repair cells
+# by class, release 1.0's and the build's, and the register files' clock pins
+$(1)-analysis: $(1)-route route
+	CHECK_DB=$(3)/results/5_place.odb CHECK_OUT=$(3)/reports/path_classes_place.rpt $$(call PATH_CLASSES,$(3),$(5))
+	CHECK_DB=$(3)/results/8_route.odb CHECK_SPEF=$(3)/results/8_route.spef \
+		CHECK_OUT=$(3)/reports/path_classes_route.rpt $$(call PATH_CLASSES,$(3),$(5))
+	python3 scripts/repair_classes.py --layout $$(RESULTS_DIR)/8_route.def > $(3)/reports/repair_classes_base.txt
+	python3 scripts/repair_classes.py --layout $(3)/results/8_route.def > $(3)/reports/repair_classes.txt
+	CHECK_DB=$(3)/results/8_route.odb CHECK_SPEF=$(3)/results/8_route.spef CHECK_OUT=$(3)/reports/rf_clocks.rpt \
+		env PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILES="$(5)" $$(PNR_CMD) scripts/rf_clocks.tcl
 
 # continuous integration: synthesis and the flow to global placement, with early sign-off and the floorplan check
-grade-ci: grade-src platform
-	@$(GRADE_MAKE) early check-floorplan check-flow
+$(1)-ci: $(1)-src platform
+	@$$($(1)_MAKE) early check-floorplan check-flow
 
-# the own checks on the grade's routed layout
-grade-checks: grade-src platform base-views
-	@$(GRADE_MAKE) image scan-sim check-routed check-withdrawn equivalence check-views
-	sh scripts/check_abstract.sh $(BASE_VIEWS_DIR) $(GRADE_DIR)/views $(DESIGN_NAME)
+# the own checks on the build's routed layout
+$(1)-checks: $(1)-src platform base-views
+	@$$($(1)_MAKE) image scan-sim check-routed check-withdrawn equivalence check-views
+	sh scripts/check_abstract.sh $$(BASE_VIEWS_DIR) $(3)/views $$(DESIGN_NAME)
+endef
+PATH_CLASSES = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1)/results REPORTS_DIR=$(1)/reports SDC_FILES="$(2)" \
+	$(PNR_CMD) scripts/path_classes.tcl
+
+# release 1.4: the 950 MHz grade, with the grade's clocks (grades/950/design.patch)
+GRADE_CONFIG := $(DESIGN_NAME)_950
+GRADE_DIR := build/grade_950
+$(eval $(call LAYOUT_BUILD,grade,$(GRADE_CONFIG),$(GRADE_DIR),grades/950/design.patch,\
+	constraints/hrm_950_func.sdc constraints/hrm_ports.sdc,SCAN_ORDER=leaf RF_CLOCK_LEVELS=2))
+
+# release 1.5: the 850 MHz block with its register file clocks gated per bank (grades/lp: the register file wrapper,
+# and the copy's paths)
+LP_CONFIG := $(DESIGN_NAME)_lp
+LP_DIR := build/lp
+$(eval $(call LAYOUT_BUILD,lp,$(LP_CONFIG),$(LP_DIR),grades/lp/design.patch grades/lp/rtl.patch,$(SDC_FILES),\
+	SCAN_ORDER=leaf RF_CLOCK_LEVELS=2 RF_CLOCK_GATES=ICGx8DC))
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs

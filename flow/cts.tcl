@@ -7,6 +7,23 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+# the clock gate that drives a register file clock pin alone, through the pin buffer where one stands, else ""
+proc rf_pin_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        if {![string match BUF* $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 # register file clock pins
 # they come off the nets before the tree and go onto the register tree after it, since the tree builder would put the
 # macros on a branch of their own, balanced apart from the flip-flops
@@ -14,13 +31,30 @@ set register_files {}
 foreach macro $::env(MACROS) {
     lappend register_files {*}[get_cells -hierarchical -filter "ref_name == $macro"]
 }
+# RF_CLOCK_GATES (release 1.5) says that each clock pin is driven by a clock gate of its own, which the tree stage
+# moves instead of the pin: the gate's output stays on its pin, and its clock input comes off its net here and goes
+# onto the register tree after it. The value is how the gate drives its pin: the name of a strong gate to which it is
+# resized (ICGx8DC, say), or "buffer" for the gate as synthesized followed by the pin buffer of the other builds.
+set rf_gates [expr {[info exists ::env(RF_CLOCK_GATES)] ? $::env(RF_CLOCK_GATES) : ""}]
 set macro_clocks {}
+set gate_of {}
 foreach pin [get_pins -of_objects $register_files -filter "is_clock == 1"] {
     set iterm [sta::sta_to_db_pin $pin]
-    dict set macro_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    if {$rf_gates eq ""} {
+        dict set macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+        continue
+    }
+    set gate [rf_pin_gate $iterm]
+    if {$gate eq ""} {
+        error "cts: FAIL [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set clock_input [$gate findITerm CLK]
+    dict set macro_clocks $iterm [$clock_input getNet]
+    dict set gate_of $iterm $gate
+    $clock_input disconnect
 }
-puts "cts: [dict size $macro_clocks] register file clock pins taken off"
+puts "cts: [dict size $macro_clocks] register file clock pins taken off[expr {$rf_gates eq "" ? "" : " at their gates"}]"
 
 # trees
 set_wire_rc -clock -layer M5
@@ -57,6 +91,46 @@ proc leaf_nets {net} {
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[string range [lindex $::env(VT_LIST) 0] 0 end-2]]
 set moved {}
 set pins_of {}
+
+# a register file's clock gate goes beside its pin, just outside the halo, with its clock input on the tap; resized to
+# the strong gate, or followed by the pin buffer, which then stands next to the halo with the gate beyond it
+proc place_beside {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+proc move_rf_gate {iterm gate parent box side halo root} {
+    global rf_gates buffer_master block
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set edge [expr {$side < 0 ? [$box xMin] - $halo : [$box xMax] + $halo}]
+    if {$rf_gates eq "buffer"} {
+        if {[[$iterm getNet] getFirstOutput] ne [$gate findITerm GCLK]} {
+            error "cts: FAIL [$gate getName] already has a buffer behind it"
+        }
+        set name [string map {. _ / _} [$gate getName]]
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+        set gated [odb::dbNet_create $block ${name}_gated]
+        $gated setSigType CLOCK
+        set pin_net [$iterm getNet]
+        [$gate findITerm GCLK] disconnect
+        [$gate findITerm GCLK] connect $gated
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $pin_net
+        set buffer_x [expr {$side < 0 ? $edge - [$buffer_master getWidth] : $edge}]
+        place_beside $buffer $buffer_x $pin_y
+        set edge [expr {$side < 0 ? $buffer_x : $buffer_x + [$buffer_master getWidth]}]
+    } else {
+        set flavour [string range [lindex $::env(VT_LIST) 0] 0 end-2]
+        set strong [[ord::get_db] findMaster ${rf_gates}_ASAP7_75t_$flavour]
+        if {$strong eq "NULL"} {
+            error "cts: no cell ${rf_gates}_ASAP7_75t_$flavour"
+        }
+        $gate swapMaster $strong
+    }
+    set width [[$gate getMaster] getWidth]
+    place_beside $gate [expr {$side < 0 ? $edge - $width : $edge}] $pin_y
+    [$gate findITerm CLK] connect $parent
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$parent getName] [$gate getName] $root"
+}
 dict for {iterm net} $macro_clocks {
     dict lappend pins_of [$iterm getInst] $iterm
 }
@@ -114,6 +188,13 @@ dict for {inst iterms} $pins_of {
     set box [$inst getBBox]
     set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
     set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+    if {$rf_gates ne ""} {
+        foreach iterm $iterms {
+            lappend moved [move_rf_gate $iterm [dict get $gate_of $iterm] $parent $box $side $halo \
+                [lindex [dict keys $roots] 0]]
+        }
+        continue
+    }
     set buffer_x [expr {$side < 0 ? [$box xMin] - $halo - [$buffer_master getWidth] : [$box xMax] + $halo}]
     set name [string map {. _ / _} [$inst getName]]_clock
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
@@ -209,5 +290,15 @@ estimate_parasitics -placement
 report_stage_timing 6_2_cts_repaired
 report_clock_skew > $reports/6_2_cts_repaired.skew.rpt
 report_clock_skew -hold >> $reports/6_2_cts_repaired.skew.rpt
+
+# every register file clock pin is still driven by its own gate
+if {$rf_gates ne ""} {
+    dict for {iterm gate} $gate_of {
+        if {[rf_pin_gate $iterm] ne $gate} {
+            error "cts: FAIL [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is no longer driven by [$gate getName]"
+        }
+    }
+    puts "cts: [dict size $gate_of] register file clock pins driven by their gates"
+}
 
 write_db $results/6_cts.odb
