@@ -1,10 +1,10 @@
-# Setup slack by path class, for the run records of the 950 MHz grade: on a placed database with placement
-# parasitics and ideal clocks, or on a routed one with its extracted parasitics and the built tree, at SS.
-#   CHECK_DB=X.odb [CHECK_SPEF=X.spef] CHECK_OUT=FILE, run by the router as make grade-analysis does
+# Setup slack by path class, for the run records of the 950 MHz grade and the low-power build: on a placed database
+# with placement parasitics and ideal clocks, or on a routed one with its extracted parasitics and the built tree, at SS.
+#   CHECK_DB=X.odb [CHECK_SPEF=X.spef] CHECK_OUT=FILE, run by the router as make grade-analysis and lp-analysis do
 # Classes, by the timing budgets of the specification: the register files' read data through the bank select and
 # forwarding into stage A; stage A's compares (the admit, pool and refusal decisions); stage A's sums (the new word,
 # the pipeline's shared usage and the port's headroom usage); the reserve and shared-pool totals (pool view); the
-# ports, in and out; and the rest by stage.
+# ports, in and out; the enables of the register files' clock gates, where a build has them; and the rest by stage.
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/report.tcl
 
@@ -57,6 +57,27 @@ set classes [list \
     "ports in" [list -from $inputs] \
     "ports out" [list -to $outputs] \
 ]
+# release 1.5: the enables of the register files' clock gates, from stage L and the counter read to the read gates and
+# from stage W to the write gates
+set read_gates {}
+set write_gates {}
+foreach pin [get_pins -of_objects $register_files -filter "is_clock == 1"] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set gate [get_cells [[$driver getInst] getName]]
+    if {[get_property $pin lib_pin_name] eq "rclk"} {
+        lappend read_gates $gate
+    } else {
+        lappend write_gates $gate
+    }
+}
+if {[llength $read_gates] || [llength $write_gates]} {
+    lappend classes "register file read gate enables" [list -to [get_pins -of_objects $read_gates -filter "lib_pin_name == ENA"]]
+    lappend classes "register file write gate enables" [list -to [get_pins -of_objects $write_gates -filter "lib_pin_name == ENA"]]
+}
 dict for {group pins} [stage_endpoints] {
     if {$group ni {L W AXI}} continue
     lappend classes "stage $group and the rest of its group" [list -to $pins]
