@@ -9,6 +9,9 @@ PNR_CMD = $(PNR_EXE) -exit
 
 # the router's own options: skew bounded, since its tree builder otherwise spends skew on timing
 CTS_ARGS ?= -max_skew 40
+# the low-power build's tree: leaves aimed at the 45 ps that the other builds' trees reach, since where its rows have
+# room the builder otherwise aims at the libraries' 37.5 ps and more than doubles the tree (run 17's record)
+LP_CTS_ARGS ?= $(CTS_ARGS) -max_slew 45
 GLOBAL_ROUTE_ARGS ?= -verbose
 DETAILED_ROUTE_ARGS ?=
 
