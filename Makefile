@@ -45,7 +45,7 @@ ODB = $(RESULTS_DIR)/$(1).odb
 	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
 	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
 	eco-check-flow eco-scan-sim eco-fourstate eco-frozen eco-analysis views check-views base-views check-abstract test-checks \
-	test-fourstate bench $(foreach build,grade lp,$(addprefix $(build)-,src place route gds views ci checks analysis)) \
+	test-fourstate bench $(foreach build,grade lp,$(addprefix $(build)-,src place route gds views ci checks analysis)) lp-test-checks lp-fourstate \
 	function ci ci-sources ci-layout signoff release
 
 platform:
@@ -379,8 +379,25 @@ $(eval $(call LAYOUT_BUILD,grade,$(GRADE_CONFIG),$(GRADE_DIR),grades/950/design.
 # and the copy's paths)
 LP_CONFIG := $(DESIGN_NAME)_lp
 LP_DIR := build/lp
-$(eval $(call LAYOUT_BUILD,lp,$(LP_CONFIG),$(LP_DIR),grades/lp/design.patch grades/lp/rtl.patch,$(SDC_FILES),\
-	SCAN_ORDER=leaf RF_CLOCK_LEVELS=2 RF_CLOCK_GATES=ICGx8DC))
+LP_SETTINGS := SCAN_ORDER=leaf RF_CLOCK_LEVELS=2 RF_CLOCK_GATES=ICGx8DC CTS_ARGS="$(LP_CTS_ARGS)"
+$(eval $(call LAYOUT_BUILD,lp,$(LP_CONFIG),$(LP_DIR),grades/lp/design.patch grades/lp/rtl.patch,$(SDC_FILES),$(LP_SETTINGS)))
+
+# no control output unknown after either reset, on the gated wrapper's RTL
+lp-fourstate: lp-src
+	$(FOURSTATE_CMD) --root $(LP_DIR)/src
+
+# the tree stage must stop on a register file clock pin that its own gate does not drive
+LP_BAD_DIR := $(LP_DIR)/bad_inputs
+lp-test-checks: lp-place
+	@rm -rf $(LP_BAD_DIR)/cts && mkdir -p $(LP_BAD_DIR)/cts/results $(LP_BAD_DIR)/cts/reports
+	@cp $(LP_DIR)/reports/scan_chains.rpt $(LP_BAD_DIR)/cts/reports/
+	@CHECK_DB=$(LP_DIR)/results/5_place.odb CHECK_OUT=$(LP_BAD_DIR)/cts/results/5_place.odb \
+		$(PNR_CMD) tests/cases/rf_clock_pin_ungated.tcl > $(LP_BAD_DIR)/cts/case.log 2>&1
+	@env RESULTS_DIR=$(LP_BAD_DIR)/cts/results REPORTS_DIR=$(LP_BAD_DIR)/cts/reports HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+		$(LP_SETTINGS) SDC_FILES="$(SDC_FILES)" $(PNR_CMD) flow/cts.tcl > $(LP_BAD_DIR)/cts/cts.log 2>&1; \
+		test $$? -ne 0 && grep -q 'cts: FAIL u_pipe0.u_bank0.u_ram/rclk is not driven by a clock gate of its own' \
+		$(LP_BAD_DIR)/cts/cts.log || { echo "the tree stage did not stop on a register file clock pin without its gate"; exit 1; }
+	@echo "lp-test-checks: each check failed on its bad input"
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
@@ -465,28 +482,29 @@ ci:
 	$(MAKE) -j 2 ci-sources ci-layout
 	@echo "ci: passed"
 
-ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate
+ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate lp-fourstate
 
-ci-layout: grade-ci ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
+ci-layout: grade-ci lp-ci ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
 	check-abstract eco-scan-sim eco-check-routed test-checks
 
-# the whole sign-off of the three configurations from a clean checkout, with the project's own checks
+# the whole sign-off of the four configurations from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
 	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract \
-	grade-checks
-signoff: $(OWN_CHECKS) eco-analysis grade-analysis
+	grade-checks lp-checks lp-fourstate lp-test-checks
+signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE_CONFIG) $(SIGNOFF_ARGS)
+	signoff run signoff/$(LP_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(LP_CONFIG) $(SIGNOFF_ARGS)
 
-# the release bars of the three configurations, each on its own folder
-# The three runs go side by side, each with its own folder and log, since most of a run is the DRC deck on one
+# the release bars of the four configurations, each on its own folder
+# The four runs go side by side, each with its own folder and log, since most of a run is the DRC deck on one
 # thread; they write nothing to the record. Each log is printed when all have ended, and one that fails fails make.
-RELEASE_CONFIGS := $(DESIGN_NAME) $(ECO_CONFIG) $(GRADE_CONFIG)
-RELEASE_CORES ?= 5
+RELEASE_CONFIGS := $(DESIGN_NAME) $(ECO_CONFIG) $(GRADE_CONFIG) $(LP_CONFIG)
+RELEASE_CORES ?= 4
 release: $(OWN_CHECKS)
 	@mkdir -p build/signoff
 	@for config in $(RELEASE_CONFIGS); do \
