@@ -1,6 +1,6 @@
 # clk and axi_clk of the 950 MHz grade
-# The grade differs from constraints/hrm_func.sdc in its two periods alone: uncertainty, pin skew, scan enable,
-# drivers, loads, derates and the port budgets of constraints/hrm_ports.sdc stay as the specification gives them.
+# This file takes the place of constraints/hrm_func.sdc in the grade's mode func and differs from it in the two
+# periods alone. Drivers, loads, derates and port budgets are those of constraints/hrm_ports.sdc, read after it.
 set clk_period 1052.6
 set axi_clk_period [expr {2 * $clk_period}]
 # axi_clk is divided from clk outside the block, with its rising edges on every second clk edge, so paths between the two are timed as synchronous
@@ -20,13 +20,3 @@ foreach {launch capture} {clk axi_clk axi_clk clk} {
 # scan enable
 # scan_en is held low in functional operation, which leaves the scan inputs of the flip-flops and clock gates to the shift mode
 set_case_analysis 0 [get_ports scan_en]
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 2.0 [all_outputs]
-
-# derates
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-# the register file has a typical view only, so it takes twice the derate of the cells
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]

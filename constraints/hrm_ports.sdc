@@ -33,8 +33,9 @@ set_output_delay {*}$axi_edge -max 1180 $axi_outputs
 set_output_delay {*}$axi_edge -min 0 $axi_outputs
 
 # resets
-# each reset comes from a register of its own clock outside the block and drives the reset logic directly, so half of its period
-# is given to the wiring outside and half to the buffer tree and gates inside
+# Each reset comes from a register of its own clock outside the block and drives the reset logic directly. The budgets
+# are fixed times for every build that reads this file: half of the 850 MHz periods (588 and 1,176 ps) is given to the
+# wiring outside, and the rest of each period to the buffer tree and gates inside (465 and 929 ps at 950 MHz).
 set_input_delay {*}$core_edge -max 588 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$axi_edge -max 1176 [get_ports axi_rst_n]
