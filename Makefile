@@ -347,7 +347,7 @@ $(1)-place $(1)-route $(1)-gds $(1)-views: $(1)-%: $(1)-src platform
 	@$$($(1)_MAKE) $$*
 
 # for the run records, not checks: setup slack by path class at placement and on the routed layout, the repair cells
-# by class, release 1.0's and the build's, and the register files' clock pins
+# by class, release 1.0's and the build's, the register files' clock pins, and where the hold paths into D pins start
 $(1)-analysis: $(1)-route route
 	CHECK_DB=$(3)/results/5_place.odb CHECK_OUT=$(3)/reports/path_classes_place.rpt $$(call PATH_CLASSES,$(3),$(5))
 	CHECK_DB=$(3)/results/8_route.odb CHECK_SPEF=$(3)/results/8_route.spef \
@@ -356,6 +356,8 @@ $(1)-analysis: $(1)-route route
 	python3 scripts/repair_classes.py --layout $(3)/results/8_route.def > $(3)/reports/repair_classes.txt
 	CHECK_DB=$(3)/results/8_route.odb CHECK_SPEF=$(3)/results/8_route.spef CHECK_OUT=$(3)/reports/rf_clocks.rpt \
 		env PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILES="$(5)" $$(PNR_CMD) scripts/rf_clocks.tcl
+	CHECK_DB=$(3)/results/8_route.odb CHECK_SPEF=$(3)/results/8_route.spef CHECK_OUT=$(3)/reports/hold_starts.rpt \
+		env PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILES="$(5)" $$(PNR_CMD) scripts/hold_starts.tcl
 
 # continuous integration: synthesis and the flow to global placement, with early sign-off and the floorplan check
 $(1)-ci: $(1)-src platform
@@ -499,6 +501,7 @@ signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis
 	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE_CONFIG) $(SIGNOFF_ARGS)
 	signoff run signoff/$(LP_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(LP_CONFIG) $(SIGNOFF_ARGS)
+	python3 scripts/power_classes.py build/signoff/$(ECO_CONFIG) build/signoff/$(LP_CONFIG) > build/signoff/power_classes.txt
 
 # the release bars of the four configurations, each on its own folder
 # The four runs go side by side, each with its own folder and log, since most of a run is the DRC deck on one

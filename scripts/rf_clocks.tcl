@@ -1,6 +1,6 @@
 # Register file clock pins on a routed database at SS, for the run records: the cell that drives each pin, its slew
 # and its clock arrival against the mean arrival at the flip-flops.
-#   CHECK_DB=X.odb CHECK_SPEF=X.spef CHECK_OUT=FILE, run by the router as make lp-analysis does
+#   CHECK_DB=X.odb CHECK_SPEF=X.spef CHECK_OUT=FILE, run by the router as make grade-analysis and lp-analysis do
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/report.tcl
 
