@@ -27,9 +27,15 @@ SCAN_SIM_CMD ?= poppy verilate
 # four-state simulation of the RTL after each reset
 FOURSTATE_CMD = sh tools/fourstate.sh
 
+# the gated register file wrapper against the ungated register file, in simulation
+WRAPPER_CHECK_CMD = sh tools/wrapper_check.sh
+
+# equivalence of two RTL copies outside a black box; Yosys, since eqcheck takes no second reference as its candidate
+RTL_EQUIV_CMD = python3 tools/rtl_equivalence.py
+
 # every tool of the flow is installed
 .PHONY: tool-check
 tool-check:
-	@for tool in $(SYNTH_EXE) $(PNR_EXE) eqcheck poppy klayout verilator signoff; do \
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) eqcheck poppy klayout verilator yosys signoff; do \
 		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed" >&2; exit 1; }; done
 	@echo "tool-check: every tool is installed"
