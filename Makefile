@@ -45,7 +45,7 @@ ODB = $(RESULTS_DIR)/$(1).odb
 	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
 	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
 	eco-check-flow eco-scan-sim eco-fourstate eco-frozen eco-analysis views check-views base-views check-abstract test-checks \
-	test-fourstate bench $(foreach build,grade lp,$(addprefix $(build)-,src place route gds views ci checks analysis)) lp-test-checks lp-fourstate \
+	test-fourstate bench $(foreach build,grade lp,$(addprefix $(build)-,src place route gds views ci checks analysis)) lp-test-checks lp-fourstate lp-wrapper lp-rtl-equivalence \
 	function ci ci-sources ci-layout signoff release
 
 platform:
@@ -388,9 +388,27 @@ $(eval $(call LAYOUT_BUILD,lp,$(LP_CONFIG),$(LP_DIR),grades/lp/design.patch grad
 lp-fourstate: lp-src
 	$(FOURSTATE_CMD) --root $(LP_DIR)/src
 
-# the tree stage must stop on a register file clock pin that its own gate does not drive
+# the gated register file wrapper against the ungated register file, in simulation, and on a read gate that opens on
+# the other bank's reads
+lp-wrapper: lp-src
+	$(WRAPPER_CHECK_CMD) --root $(LP_DIR)/src
+	@$(WRAPPER_CHECK_CMD) --root $(LP_DIR)/src --wrapper-sed tests/cases/wrapper_gate_other_enable.sed \
+		> $(LP_DIR)/wrapper_bad.log 2>&1; \
+		test $$? -ne 0 && grep -q '^WRAPPER CHECK FAIL: [1-9][0-9]* mismatches, [1-9][0-9]* of them in pair drive' \
+		$(LP_DIR)/wrapper_bad.log || { echo "the wrapper check did not fail on a read gate that opens on the other bank's reads"; exit 1; }
+	@echo "lp-wrapper: the check failed on its bad input"
+
+# release 1.5's RTL equal to release 1.3's outside the register file wrapper, a black box whose scan_en pin release
+# 1.3's copy takes from the block's scan_en, held low
+LP_RTL_EQUIV = $(RTL_EQUIV_CMD) --gold $(ECO_SRC) --gate $(LP_DIR)/src --box hrm_sram --box-pin scan_en=scan_en \
+	--constant scan_en=0
+lp-rtl-equivalence: lp-src eco-src
+	$(LP_RTL_EQUIV) --work $(LP_DIR)/rtl_equivalence
+
+# the tree stage must stop on a register file clock pin that its own gate does not drive, and the RTL equivalence
+# must fail where bank 0 is read with bank 1's enable
 LP_BAD_DIR := $(LP_DIR)/bad_inputs
-lp-test-checks: lp-place
+lp-test-checks: lp-place eco-src
 	@rm -rf $(LP_BAD_DIR)/cts && mkdir -p $(LP_BAD_DIR)/cts/results $(LP_BAD_DIR)/cts/reports
 	@cp $(LP_DIR)/reports/scan_chains.rpt $(LP_BAD_DIR)/cts/reports/
 	@CHECK_DB=$(LP_DIR)/results/5_place.odb CHECK_OUT=$(LP_BAD_DIR)/cts/results/5_place.odb \
@@ -399,6 +417,10 @@ lp-test-checks: lp-place
 		$(LP_SETTINGS) SDC_FILES="$(SDC_FILES)" $(PNR_CMD) flow/cts.tcl > $(LP_BAD_DIR)/cts/cts.log 2>&1; \
 		test $$? -ne 0 && grep -q 'cts: FAIL u_pipe0.u_bank0.u_ram/rclk is not driven by a clock gate of its own' \
 		$(LP_BAD_DIR)/cts/cts.log || { echo "the tree stage did not stop on a register file clock pin without its gate"; exit 1; }
+	@$(LP_RTL_EQUIV) --gate-sed tests/cases/pipe_bank0_other_read.sed --work $(LP_BAD_DIR)/rtl_equivalence \
+		> $(LP_BAD_DIR)/rtl_equivalence.log 2>&1; \
+		test $$? -ne 0 && grep -q '^RTL EQUIVALENCE FAIL: [1-9][0-9]* of [0-9]* points unproven' $(LP_BAD_DIR)/rtl_equivalence.log \
+		|| { echo "the RTL equivalence did not fail on bank 0 read with bank 1's enable"; exit 1; }
 	@echo "lp-test-checks: each check failed on its bad input"
 
 # every own check must fail on its bad input from tests/cases
@@ -484,7 +506,7 @@ ci:
 	$(MAKE) -j 2 ci-sources ci-layout
 	@echo "ci: passed"
 
-ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate lp-fourstate
+ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate lp-fourstate lp-wrapper
 
 ci-layout: grade-ci lp-ci ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
 	check-abstract eco-scan-sim eco-check-routed test-checks
@@ -495,7 +517,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
 	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract \
-	grade-checks lp-checks lp-fourstate lp-test-checks
+	grade-checks lp-checks lp-fourstate lp-wrapper lp-rtl-equivalence lp-test-checks
 signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
