@@ -73,3 +73,13 @@ workload = "test=workload"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole words, so address bits 1:0 are ignored, and no register is wider than 26 bits"
+
+# the build's own targets on what the gates and the plan's tree cost, from the plan in the record of run 17: the plan
+# run's cell area of 8,983 um2 and leakage of 1.113 mW, each plus 1%
+[[goal]]
+figure = "cell_area_um2"
+max = 9080
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.13
