@@ -8,8 +8,10 @@ that review. Findings P1 to P4 were found while the specification was written
 from the plan, by working the same kind of cases through it. Findings S1 to S3
 come from a second review of the plan and the requirements, made after the
 first full layout. Finding E1 came after release 1.0, from the enable of PFC
-per priority in IEEE 802.1Qbb. Each was given a directed test or a timing
-check, which was run on the design as it stood before any change.
+per priority in IEEE 802.1Qbb. Findings G1 to G4 come from a reading of the
+plan of release 1.5, the register file clocks gated per bank, for failures at
+limits, on errors and at mode changes. Each was given a directed test or a
+timing check, which was run on the design as it stood before any change.
 
 The run names in the last column are runs of the top-level testbench
 (``+test=NAME``) or flow runs recorded in runs/.
@@ -182,3 +184,56 @@ The run names in the last column are runs of the top-level testbench
        ``test=pfc_mixed`` (lossy and lossless priorities mixed under incast
        on every pipeline), and the ECO's layout sign-off by
        signoff/hrm_pfc.toml
+   * - G1
+     - The register file wrapper's clock gate is ``ICGx1_ASAP7_75t_R``, the
+       one gate cell that the bench models. Into a register file clock pin
+       of 25 fF and its wire it gives about 385 ps of slew and 190 ps of
+       delay at SS, against about 40 ps for the buffer at the pins before,
+       so the register files would be clocked about 150 ps late, the reads
+       into stage A would fail by over 100 ps, and at FF the later clock
+       would add hold at the 624 register file inputs.
+     - serious
+     - ICGx1 stays in the RTL. In the layout each of the 16 gates is resized
+       to ``ICGx8DC_ASAP7_75t_R`` beside its pin (``RF_CLOCK_GATES``); the
+       trial laid out the other way too, ICGx1 followed by the pin buffer,
+       which clocked the register files 17 ps later. The specification
+       names the 16 gates as the exception to its one gate cell.
+     - runs 17 and 18: clock pin slew, register file insertion against the
+       flip-flops, the stage A read class and hold buffers at register file
+       inputs, against release 1.4 (scripts/rf_clocks.tcl,
+       scripts/path_classes.tcl, scripts/repair_classes.py)
+   * - G2
+     - The tree stage takes every register file clock pin off its net and
+       reconnects it to a buffer on a net found from a clock port. Behind a
+       gate no port drives the net, so the stage stops; traced back through
+       the gate, it would leave the 16 gates driving nothing, with the
+       bench passing and only the power failing at sign-off.
+     - serious
+     - With ``RF_CLOCK_GATES`` the stage moves the gates instead: each
+       gate's output stays on its pin, the gate goes beside the pin just
+       outside the halo, and its clock input goes to the tap. The stage
+       stops if a register file clock pin is driven by anything but its own
+       gate, before the tree and again before it writes its database.
+     - ``make lp-test-checks`` (the stage stops on a placed database with
+       one pin taken back onto ``clk``); power by class in runs 17 and 18
+   * - G3
+     - A counter read enters stage L from the request registers of the
+       counter read, so the read gates' enable paths start there as well
+       as at stage L's registers.
+     - moderate
+     - The path classes take every path that ends at a gate's enable,
+       whatever its start, as the classes of the read and write gate
+       enables.
+     - path class report of runs 17 and 18
+   * - G4
+     - The specification says that every clock gate's enable includes its
+       domain's reset. The 16 register file gates' enables are exactly the
+       register file's read and write enables, which are low from the first
+       reset edge, since the stage valids run on the ungated clock, so a
+       reset term would only make the gate's enable differ from the
+       register file's.
+     - moderate
+     - The specification names the 16 gates as the exception, with that
+       reason.
+     - four-state reset simulation of release 1.5's RTL
+       (``make lp-fourstate``)

@@ -8,8 +8,10 @@ decision for every update exactly seven clocks later, with no backpressure.
 The block keeps byte counters for the 512 port-priority pairs of its four
 pipelines in eight 64x64 1R1W SRAMs (``fakeregfile_64x64``), computes dynamic
 thresholds from the free shared pool, and raises and clears PFC pause for each
-pair. It is implemented flat on ASAP7 at 850 MHz, and as a 950 MHz grade of
-the same function in the same outline and pins (see Clocks and modes).
+pair. It is implemented flat on ASAP7 at 850 MHz, as a 950 MHz grade of the
+same function in the same outline and pins (see Clocks and modes), and as a
+low-power build of the 850 MHz block whose register file clocks are gated per
+bank (see Counters and Power).
 
 Ports, registers and the outcome of colliding requests are given in the
 Traunsee-HRM interface specification. This document gives the behaviour, the
@@ -79,6 +81,18 @@ cycle after a reset is handled normally.
 Each port has a headroom usage counter (64 in all), the sum of the headroom
 usage of its eight pairs. Each pipeline has a shared usage register *U*, the
 sum of the shared usage of its 128 pairs.
+
+An update reads one bank of its pipeline in stage L (``bank0_read`` or
+``bank1_read``, chosen by ``port[3]``) and writes the same bank at the end of
+stage W (``w_valid`` with the same bit). A counter read takes a stage L slot
+in which no update arrives and reads one bank the same way. In the low-power
+build (release 1.5, configuration ``hrm_lp``) the register file wrapper
+passes the read clock ``rclk`` through a clock gate enabled by the read
+enable, and the write clock ``wclk`` through a second gate enabled by the
+write enable, 16 gates in all. The enables are the ones on ``ren_in`` and
+``wen_in``, so a closed gate leaves the register file as a low enable does:
+the read data holds and nothing is written. The function is release 1.3's,
+cycle for cycle.
 
 Admission
 ---------
@@ -420,6 +434,38 @@ while a pair of the port is locked, or a change that the port's headroom flag
 or PFC_ENABLE makes). Every enable also includes its own domain's reset,
 because the resets are synchronous and a closed gate would keep a register
 from being cleared.
+
+The 16 register file clock gates of the low-power build are the exception to
+both rules. Their enables are the register file's own read and write enables,
+which come from stage valids on the ungated clock and are low from the first
+reset edge, so a reset term would only make the gate's enable differ from
+the register file's. The RTL keeps ``ICGx1_ASAP7_75t_R``, but that cell
+would give a register file clock pin about 385 ps of slew, so in the layout
+each gate is resized to ``ICGx8DC_ASAP7_75t_R`` and placed beside its pin,
+just outside the halo, with its clock input on the tap that drives the
+register file's clock (two levels above the nearest leaf of the tree). In
+mode ``shift`` ``scan_en`` opens every gate, so the register files are
+clocked as in release 1.3. The gates' enable paths, from stage L's registers
+and the counter read's request registers to the read gates and from stage
+W's registers to the write gates, are timed by the clock gating checks.
+
+Power
+-----
+
+Power is judged at the workload (``+test=workload``) with the register files'
+Liberty power and an estimate of 1.5 mW each on top of it. Each register file
+clock pin takes 1.345 pJ an edge, so a pin clocked every cycle at 850 MHz
+draws 2.29 mW and the 16 pins 36.6 mW. That is most of release 1.3's
+59.1 mW at the workload (run 14), with 12.0 mW of estimate, 1.0 mW of
+register file leakage, 3.4 mW of clock tree, 3.5 mW of flip-flops and
+2.6 mW of logic.
+
+The low-power build clocks each register file port only in the cycles that
+use it. Under full traffic on all four pipelines each bank is read and
+written in about half of the cycles, which halves the clock pins' power to
+about 18 mW. The workload reads and writes each bank in about a third of its
+cycles, which brings the pins to about 12 mW. The build's limit is 45.0 mW
+at the workload; its measured figures by class are in the run records.
 
 Timing budgets
 --------------
