@@ -7,6 +7,42 @@ needs to place it, connect it and time it. The ports and registers are in the
 Traunsee-HRM interface specification, and the behaviour behind them in the
 Traunsee-HRM specification.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds a low-power build of the 850 MHz block (``hrm_lp``): release
+1.3's function, registers and ports, cycle for cycle, with each register
+file's read and write clocks gated by the register file's own read and write
+enables, laid out afresh at 1,176 ps in release 1.0's outline, pins and pin
+order. At the workload it draws 34.1 mW against release 1.3's 59.1 mW (run
+18). Release 1.3 stays the 850 MHz block and release 1.4 the 950 MHz grade,
+both unchanged. Each build's views come from its own layout and must not be
+mixed with another's:
+
+==================  ==============================================  ==============================================
+view                850 MHz, release 1.3                            low-power build, release 1.5
+==================  ==============================================  ==============================================
+folder              build/eco/pfc_enable/views (``make views``)     build/lp/views (``make lp-views``)
+``hrm.gds``         build/eco/pfc_enable/results                    build/lp/results (``make lp-gds``)
+``hrm.lef``,        release 1.0's                                   equal to release 1.0's (``make lp-checks``
+``hrm_pins.csv``                                                    compares them)
+timing models       timed at 850 MHz                                timed at 850 MHz from its own layout
+``hrm_func.sdc``,   periods 1,176 and 2,352 ps; 10,000 ps           the same
+``hrm_shift.sdc``
+``hrm.v``,          release 1.0's netlist with the ECO              the build's own netlist, with 16 clock gates
+``hrm.spef``                                                        ``ICGx8DC_ASAP7_75t_R`` at the register files
+scan chains         release 1.0's order, the ECO's flip-flops       ordered by clock leaf; same count, clocks,
+                    added                                           lengths and ports
+==================  ==============================================  ==============================================
+
+For the chip, the differences are in power and clocking. The register files
+are clocked only in the cycles that read or write them, so the block's
+current follows its traffic more than release 1.3's, and each register file
+is clocked from a gate beside its pins, two levels of the tree above its
+nearest leaf. In mode ``shift`` ``scan_en`` opens the 16 gates, so the
+register files are clocked every cycle, as in release 1.3. Chip timing must
+be run with the build's own models.
+
 Changes in release 1.4
 ----------------------
 
@@ -231,6 +267,11 @@ built afresh with release 1.0's settings, but each register file's clock
 buffer hangs two levels above its nearest leaf; its mean insertion delay is
 265 ps at SS and the sign-off's port skew 21 ps (run 16).
 
+The low-power build's trees are built afresh with release 1.0's settings but
+for leaves aimed at 45 ps of slew, and each register file's two clock gates
+hang two levels above its nearest leaf. Its mean insertion delay is 263 ps
+at SS and the sign-off's port skew 44 ps (run 18).
+
 Resets
 ------
 
@@ -289,9 +330,10 @@ chains    clock        flip-flops in release 1.3 (run 14)
 6, 7      ``axi_clk``  1,135 each
 ========  ===========  ===================================
 
-The 950 MHz grade's chains have release 1.3's lengths, but each clock
-domain's flip-flops are ordered by clock leaf once the tree is built, so the
-order differs; it is in build/grade_950/reports/scan_chains.rpt.
+The 950 MHz grade's and the low-power build's chains have release 1.3's
+lengths, but each clock domain's flip-flops are ordered by clock leaf once
+the tree is built, so the order differs; it is in
+build/grade_950/reports/scan_chains.rpt and build/lp/reports/scan_chains.rpt.
 
 In the mode ``shift`` models, the arcs of ``scan_in[i]`` and ``scan_out[i]``
 are related to the clock of chain i, and ``scan_en`` has setup and hold arcs
@@ -326,9 +368,23 @@ scaled with the clock, and drops 2.47% on the worst rail (run 16), with
 release 1.0's grid; its power at the workload is 66.0 mW, 55.6 mW of it in
 the register files.
 
+The low-power build draws 34.1 mW at the workload (run 18), with the
+register files at 1.5 mW each on top of their Liberty power: 12.0 mW in
+their clock pins (36.6 mW in release 1.3), 12.0 mW of estimate and 1.0 mW
+of their leakage, and 9.0 mW in the cells. It drops 1.77% on the worst rail
+with release 1.0's grid. Under full traffic on all four pipelines, where each
+bank is read and written in half of the cycles, the clock pins draw about
+18 mW, 6 mW more than at the workload; that case was not simulated.
+
 Register files
 --------------
 
 The eight ``fakeregfile_64x64`` instances have no layout in the kit, so they
 are empty cells in the GDS, and the chip's memory compiler output must be
 merged in their place. ``fakeregfile_128x64`` is not used.
+
+In the low-power build each register file's ``rclk`` and ``wclk`` are driven
+by a clock gate of their own (``ICGx8DC_ASAP7_75t_R``) just outside the
+register file's halo, beside the pin. The chip's memory must keep the
+behaviour of ``fakeregfile_64x64`` with a stopped clock: its read data holds
+while ``rclk`` stands still, and nothing is written while ``wclk`` does.
