@@ -30,6 +30,10 @@ FOURSTATE_CMD = sh tools/fourstate.sh
 # the gated register file wrapper against the ungated register file, in simulation
 WRAPPER_CHECK_CMD = sh tools/wrapper_check.sh
 
+# the gated register file wrapper against the ungated one, proved: the gated wrapper synthesized, its clock gates taken
+# as enables
+WRAPPER_PROOF_CMD = python3 tools/wrapper_proof.py
+
 # equivalence of two RTL copies outside a black box; Yosys, since eqcheck takes no second reference as its candidate
 RTL_EQUIV_CMD = python3 tools/rtl_equivalence.py
 
