@@ -398,6 +398,18 @@ lp-wrapper: lp-src
 		$(LP_DIR)/wrapper_bad.log || { echo "the wrapper check did not fail on a read gate that opens on the other bank's reads"; exit 1; }
 	@echo "lp-wrapper: the check failed on its bad input"
 
+# the gated register file wrapper proved to act as the ungated one, scan_en free, and the proof failing on a read gate
+# that opens on the complement of the read enable
+.PHONY: lp-wrapper-proof
+LP_WRAPPER_PROOF = $(WRAPPER_PROOF_CMD) --gold $(ECO_SRC) --gate $(LP_DIR)/src --platform $(PLATFORM_DIR)
+lp-wrapper-proof: lp-src eco-src platform
+	$(LP_WRAPPER_PROOF) --work $(LP_DIR)/wrapper_proof
+	@$(LP_WRAPPER_PROOF) --gate-sed tests/cases/wrapper_gate_other_enable.sed --work $(LP_DIR)/wrapper_proof_bad \
+		> $(LP_DIR)/wrapper_proof_bad.log 2>&1; \
+		test $$? -ne 0 && grep -q '^WRAPPER PROOF FAIL: gated netlist against the ungated wrapper: exit 1,' \
+		$(LP_DIR)/wrapper_proof_bad.log || { echo "the wrapper proof did not fail on a read gate that opens on the complement of its enable"; exit 1; }
+	@echo "lp-wrapper-proof: the proof failed on its bad input"
+
 # release 1.5's RTL equal to release 1.3's outside the register file wrapper, a black box whose scan_en pin release
 # 1.3's copy takes from the block's scan_en, held low
 LP_RTL_EQUIV = $(RTL_EQUIV_CMD) --gold $(ECO_SRC) --gate $(LP_DIR)/src --box hrm_sram --box-pin scan_en=scan_en \
