@@ -520,7 +520,7 @@ ci:
 
 ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate lp-fourstate lp-wrapper
 
-ci-layout: grade-ci lp-ci ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
+ci-layout: grade-ci lp-ci lp-wrapper-proof ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
 	check-abstract eco-scan-sim eco-check-routed test-checks
 
 # the whole sign-off of the four configurations from a clean checkout, with the project's own checks
@@ -529,7 +529,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
 	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract \
-	grade-checks lp-checks lp-fourstate lp-wrapper lp-rtl-equivalence lp-test-checks
+	grade-checks lp-checks lp-fourstate lp-wrapper lp-wrapper-proof lp-rtl-equivalence lp-test-checks
 signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
