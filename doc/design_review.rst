@@ -196,8 +196,9 @@ The run names in the last column are runs of the top-level testbench
      - ICGx1 stays in the RTL. In the layout each of the 16 gates is resized
        to ``ICGx8DC_ASAP7_75t_R`` beside its pin (``RF_CLOCK_GATES``); the
        trial laid out the other way too, ICGx1 followed by the pin buffer,
-       which clocked the register files 17 ps later. The specification
-       names the 16 gates as the exception to its one gate cell.
+       which clocked the register files 17 ps later against the flip-flops.
+       The specification names the 16 gates as the exception to its one
+       gate cell.
      - runs 17 and 18: clock pin slew, register file insertion against the
        flip-flops, the stage A read class and hold buffers at register file
        inputs, against release 1.4 (scripts/rf_clocks.tcl,

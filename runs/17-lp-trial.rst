@@ -103,10 +103,11 @@ gate resized to ICGx8DC     41.8 ps      340.0 ps     +6.6 ps       +25.8 ps
 ICGx1 followed by BUFx12f   31.6 ps      355.4 ps     +23.8 ps      +15.4 ps
 ==========================  ===========  ===========  ============  ==========
 
-The resized gate clocks the register files 17 ps earlier than the gate with
-a buffer behind it, and the reads into stage A gain the same, so the plan
-keeps ``RF_CLOCK_GATES=ICGx8DC``. Both are later against the flip-flops than
-release 1.4, because of the tree above.
+Against the flip-flops, the resized gate clocks the register files 17 ps
+earlier than the gate with a buffer behind it, and the flow's setup estimate
+is 10.4 ps better, so the plan keeps ``RF_CLOCK_GATES=ICGx8DC``. Both are
+later against the flip-flops than release 1.4, because of the tree described
+above.
 
 Hold buffers of the trial by the pins that they reach
 (scripts/repair_classes.py --layout):
