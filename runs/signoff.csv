@@ -29,6 +29,21 @@ hrm_950,setup_slack_ns,0.018777
 hrm_950,synth_cells,52597
 hrm_950,timed_endpoints,58375
 hrm_950,wire_length_um,444954
+hrm_lp,bench_admit_latency_cycles,7
+hrm_lp,bench_cycles,4046
+hrm_lp,bench_updates_per_ns,3.4014
+hrm_lp,cell_area_um2,8983.34
+hrm_lp,core_area_um2,17729.3
+hrm_lp,die_area_um2,18923.7
+hrm_lp,excepted_endpoints,0
+hrm_lp,exceptions,1
+hrm_lp,hold_slack_ns,0.008732
+hrm_lp,period_ns,1.176
+hrm_lp,power_mw,34.0682
+hrm_lp,setup_slack_ns,0.025293
+hrm_lp,synth_cells,52439
+hrm_lp,timed_endpoints,58423
+hrm_lp,wire_length_um,438337
 hrm_pfc,bench_admit_latency_cycles,7
 hrm_pfc,bench_cycles,4046
 hrm_pfc,bench_updates_per_ns,3.4014
