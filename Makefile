@@ -538,17 +538,20 @@ signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis
 	python3 scripts/power_classes.py build/signoff/$(ECO_CONFIG) build/signoff/$(LP_CONFIG) > build/signoff/power_classes.txt
 
 # the release bars of the four configurations, each on its own folder
-# The four runs go side by side, each with its own folder and log, since most of a run is the DRC deck on one
-# thread; they write nothing to the record. Each log is printed when all have ended, and one that fails fails make.
+# The runs go two at a time, each with its own folder and log, since most of a run is the DRC deck on one thread and
+# each takes up to about 11 GB; four at once beside other work ran out of memory (run 18). They write nothing to the
+# record. Each log is printed when all have ended, and one that fails fails make.
 RELEASE_CONFIGS := $(DESIGN_NAME) $(ECO_CONFIG) $(GRADE_CONFIG) $(LP_CONFIG)
-RELEASE_CORES ?= 4
+RELEASE_PARALLEL ?= 2
+RELEASE_CORES ?= 6
 release: $(OWN_CHECKS)
 	@mkdir -p build/signoff
-	@for config in $(RELEASE_CONFIGS); do \
-		{ signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff/$${config}_release \
-			> build/signoff/$${config}_release.log 2>&1; echo $$? > build/signoff/$${config}_release.exit; } & \
-	done; wait; status=0; for config in $(RELEASE_CONFIGS); do \
+	@rm -f $(RELEASE_CONFIGS:%=build/signoff/%_release.exit)
+	@printf '%s\n' $(RELEASE_CONFIGS) | xargs -P $(RELEASE_PARALLEL) -I CONFIG sh -c \
+		'signoff run signoff/CONFIG.toml --release -j $(RELEASE_CORES) --out build/signoff/CONFIG_release \
+		> build/signoff/CONFIG_release.log 2>&1; echo $$? > build/signoff/CONFIG_release.exit'; \
+	status=0; for config in $(RELEASE_CONFIGS); do \
 		echo "signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff/$${config}_release"; \
 		cat build/signoff/$${config}_release.log; \
-		test "$$(cat build/signoff/$${config}_release.exit)" = 0 || status=1; \
+		test "$$(cat build/signoff/$${config}_release.exit 2>/dev/null)" = 0 || status=1; \
 	done; exit $$status
