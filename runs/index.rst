@@ -6,28 +6,31 @@ same number. Slack is at the slow corner for setup and at the fast corner for
 hold, in ps. Overflow is that of global routing's last iteration, DRC the
 router's and the deck's markers beyond a stock block's.
 
-===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
-run  commit   stage reached       WNS    TNS  hold  overflow  DRC   cell area   cells
-===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
-01   ee18f1c  synthesis                                             7,407 um2   52,227
-02   ee18f1c  detailed placement  +30.3  0                          59.5% util  56,723
-03a  ee18f1c  sign-off            +10.6  0                    2136              52,106
-03b  12577fc  sign-off            +25.4  0    +9.4            0     8,870 um2   58,826
-04   f530d25  sign-off            +16.0  0    +9.4  54        0     8,876 um2   58,809
-05   f530d25  sign-off, recorded  +16.0  0    +9.4  54        0     8,876 um2   58,809
-06   851c153  release, PASS       +16.0  0    +9.4  54        0     8,876 um2   58,809
-07   e079c81  release, PASS       +20.1  0    +8.4  1         0     9,085 um2   60,515
-08   b999487  release, PASS       +20.1  0    +8.4  1         0     9,085 um2   60,515
-09   8d621a2  sign-off, record    +20.1  0    +8.4  1         0     9,085 um2   60,515
-10   faa7e1f  release 1.0, PASS   +20.1  0    +8.4  1         0     9,085 um2   60,515
-11   bed0598  ECO sign-off, PASS  +24.5  0    +9.9  104       0     9,444 um2   64,849
-12   8acca14  release 1.1, PASS   +24.5  0    +9.9  104       0     9,444 um2   64,849
-13   5f6277b  release 1.2, PASS   +17.4  0    +9.8            0     9,336 um2   63,141
-14   d5dbf71  release 1.3, PASS   +20.4  0    +8.2            0     9,206 um2   61,384
-15   4a7b718  grade trial,        +9.8   0    +9.0  1         0     9,279 um2   60,791
+===  =======  ==================  =====  ===  =====  ========  ====  ==========  ======
+run  commit   stage reached       WNS    TNS  hold   overflow  DRC   cell area   cells
+===  =======  ==================  =====  ===  =====  ========  ====  ==========  ======
+01   ee18f1c  synthesis                                              7,407 um2   52,227
+02   ee18f1c  detailed placement  +30.3  0                           59.5% util  56,723
+03a  ee18f1c  sign-off            +10.6  0                     2136              52,106
+03b  12577fc  sign-off            +25.4  0    +9.4             0     8,870 um2   58,826
+04   f530d25  sign-off            +16.0  0    +9.4   54        0     8,876 um2   58,809
+05   f530d25  sign-off, recorded  +16.0  0    +9.4   54        0     8,876 um2   58,809
+06   851c153  release, PASS       +16.0  0    +9.4   54        0     8,876 um2   58,809
+07   e079c81  release, PASS       +20.1  0    +8.4   1         0     9,085 um2   60,515
+08   b999487  release, PASS       +20.1  0    +8.4   1         0     9,085 um2   60,515
+09   8d621a2  sign-off, record    +20.1  0    +8.4   1         0     9,085 um2   60,515
+10   faa7e1f  release 1.0, PASS   +20.1  0    +8.4   1         0     9,085 um2   60,515
+11   bed0598  ECO sign-off, PASS  +24.5  0    +9.9   104       0     9,444 um2   64,849
+12   8acca14  release 1.1, PASS   +24.5  0    +9.9   104       0     9,444 um2   64,849
+13   5f6277b  release 1.2, PASS   +17.4  0    +9.8             0     9,336 um2   63,141
+14   d5dbf71  release 1.3, PASS   +20.4  0    +8.2             0     9,206 um2   61,384
+15   4a7b718  grade trial,        +9.8   0    +9.0   1         0     9,279 um2   60,791
               sign-off
-16   b8f5472  release 1.4, PASS   +18.8  0    +9.6  2         0     9,106 um2   59,349
-===  =======  ==================  =====  ===  ====  ========  ====  ==========  ======
+16   b8f5472  release 1.4, PASS   +18.8  0    +9.6   2         0     9,106 um2   59,349
+17   4a453a4  low-power trial,    +27.4  0    +10.1  1         0     9,138 um2   59,778
+              sign-off
+18   c1b3da1  release 1.5, PASS   +25.3  0    +8.7   1         0     8,983 um2   58,501
+===  =======  ==================  =====  ===  =====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
 third, at five. Cells are at synthesis for runs 01 and 03a, and placed cells
@@ -81,6 +84,23 @@ the release bars. Its row gives the grade's figures (hrm_950); hrm's and
 hrm_pfc's are those of runs 10 and 14, whose routed DEFs it rebuilt byte for
 byte. The overflow of runs 15 and 16 is the grade's, which detailed routing
 cleared.
+
+Run 17 is the trial of release 1.5, the low-power build (signoff/hrm_lp.toml):
+release 1.3's sources with the register file clocks gated per bank,
+synthesized and laid out afresh at 1,176 ps, signed off in the work tree
+without ``--record``. It failed ``clocks`` (port skew 65.3 ps against
+58.8 ps, from a tree of 813 buffers) and ``record``. Its record holds the
+path classes, both ways of driving the register file clock pins, power by
+class, the plan with its goals and the plan run, which passed every check
+but ``record``.
+
+Run 18 is release 1.5: from a clean checkout with ``--record``, ``make
+signoff`` built all four configurations and printed SIGNOFF PASS for each,
+and ``make release`` in the same checkout printed SIGNOFF PASS for each with
+the release bars. Its row gives the low-power build's figures (hrm_lp);
+the others' are those of runs 10, 14 and 16, whose routed DEFs it rebuilt
+byte for byte. The overflow of runs 17 and 18 is the low-power build's,
+which detailed routing cleared.
 
 RTL freeze
 ----------
