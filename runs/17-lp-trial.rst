@@ -86,9 +86,9 @@ insertion that the derates act on, the port skew above, and hold buffers.
 Register file clocks
 --------------------
 
-The issue's concern G1 is the edge at the register file clock pins, since
-``ICGx1_ASAP7_75t_R`` at a pin's 25 fF gives about 385 ps of slew. Both
-ways of driving the pins from a strong edge were laid out from the same
+Design review finding G1 is about the edge at the register file clock pins,
+since ``ICGx1_ASAP7_75t_R`` at a pin's 25 fF gives about 385 ps of slew.
+Both ways of driving the pins from a strong edge were laid out from the same
 placement (scripts/rf_clocks.tcl, on the routed layout at SS, arrivals
 midway between early and late):
 
