@@ -45,7 +45,7 @@ ODB = $(RESULTS_DIR)/$(1).odb
 	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
 	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
 	eco-check-flow eco-scan-sim eco-fourstate eco-frozen eco-analysis views check-views base-views check-abstract test-checks \
-	test-fourstate bench $(foreach build,grade lp,$(addprefix $(build)-,src place route gds views ci checks analysis)) lp-test-checks lp-fourstate lp-wrapper lp-rtl-equivalence \
+	test-fourstate bench $(foreach build,grade lp spare,$(addprefix $(build)-,src place cts route gds views ci checks analysis)) lp-test-checks lp-fourstate lp-wrapper lp-rtl-equivalence spare-test-checks \
 	function ci ci-sources ci-layout signoff release
 
 platform:
@@ -86,11 +86,14 @@ SCAN_ORDER :=
 RF_CLOCK_LEVELS :=
 # register file clock pins driven by clock gates of their own, and how (flow/cts.tcl; release 1.5's setting)
 RF_CLOCK_GATES :=
+# SPARE_CELLS = 1 adds the groups of spare cells of flow/spare.tcl once the tree is built (release 1.6's setting)
+SPARE_CELLS :=
 cts: place
-	@$(REDO) cts "$(call ODB,5_place) $(SDC_FILES) $(CLOCKED_TCL) flow/cts.tcl $(if $(SCAN_ORDER),flow/restitch.tcl)" \
-		"$(call ODB,6_cts)" env CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	@$(REDO) cts "$(call ODB,5_place) $(SDC_FILES) $(CLOCKED_TCL) flow/cts.tcl $(if $(SCAN_ORDER),flow/restitch.tcl) \
+		$(if $(SPARE_CELLS),flow/spare.tcl)" "$(call ODB,6_cts)" env CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 		$(if $(SCAN_ORDER),SCAN_ORDER=$(SCAN_ORDER)) $(if $(RF_CLOCK_LEVELS),RF_CLOCK_LEVELS=$(RF_CLOCK_LEVELS)) \
-		$(if $(RF_CLOCK_GATES),RF_CLOCK_GATES=$(RF_CLOCK_GATES)) $(PNR_CMD) flow/cts.tcl
+		$(if $(RF_CLOCK_GATES),RF_CLOCK_GATES=$(RF_CLOCK_GATES)) $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS)) \
+		$(PNR_CMD) flow/cts.tcl
 
 groute: cts
 	@$(REDO) groute "$(call ODB,6_cts) $(SDC_FILES) $(CLOCKED_TCL) flow/groute.tcl" "$(call ODB,7_groute)" \
@@ -122,12 +125,15 @@ CONFIG := $(DESIGN_NAME)
 early: place
 	signoff run signoff/$(CONFIG).toml --early $(RESULTS_DIR)/5_place.def --out build/signoff/$(CONFIG)_early
 
-check-floorplan: place
-	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_floorplan.tcl
+# the placed database, or the tree stage's where that stage makes the spare cells
+PLACED_STAGE = $(if $(SPARE_CELLS),cts,place)
+PLACED_DB = $(call ODB,$(if $(SPARE_CELLS),6_cts,5_place))
+check-floorplan: $(PLACED_STAGE)
+	CHECK_DB=$(PLACED_DB) $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS)) $(PNR_CMD) scripts/check_floorplan.tcl
 
 # the same items on the routed database, where repair has put buffers and inverters into the chains
 check-routed: route
-	CHECK_DB=$(RESULTS_DIR)/8_route.odb $(PNR_CMD) scripts/check_floorplan.tcl
+	CHECK_DB=$(RESULTS_DIR)/8_route.odb $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS)) $(PNR_CMD) scripts/check_floorplan.tcl
 
 # one database a session
 check-withdrawn: route
@@ -135,8 +141,8 @@ check-withdrawn: route
 		$(PNR_CMD) scripts/check_withdrawn.tcl
 	CHECK_FILES=$(RESULTS_DIR)/8_route.odb $(PNR_CMD) scripts/check_withdrawn.tcl
 
-check-flow: place
-	CHECK_DB=$(RESULTS_DIR)/5_place.odb $(PNR_CMD) scripts/check_flow.tcl
+check-flow: $(PLACED_STAGE)
+	CHECK_DB=$(PLACED_DB) $(PNR_CMD) scripts/check_flow.tcl
 
 ci-flow: check-flow check-floorplan check-withdrawn
 
@@ -314,6 +320,7 @@ views: $(VIEWS_ROUTE)
 	@$(call VIEWS_PART,func,$(SDC_FILES),$(call VIEW,_func.sdc))
 	@$(call VIEWS_PART,shift,$(SHIFT_SDC_FILES),$(call VIEW,_shift.sdc))
 	@$(call VIEWS_PART,common,,$(call VIEW,.lef) $(call VIEW,.v) $(call VIEW,.spef) $(call VIEW,_pins.csv))
+	$(if $(SPARE_CELLS),@$(call VIEWS_PART,spares,,$(call VIEW,_spares.csv)),@true)
 
 check-views: views
 	python3 scripts/check_views.py $(VIEWS_DIR) --top $(DESIGN_NAME) --timing $(VIEWS_TIMING_DIR)
@@ -334,16 +341,21 @@ check-abstract: views base-views
 # release 1.0's outline and pin order, through one make of that folder for each goal, so that no two goals run the
 # same stage at once. Each build's settings of the flow have their reasons in the record of its trial.
 # $(1) prefix of the goals, $(2) sign-off configuration, $(3) folder, $(4) own patches, $(5) constraints of mode func,
-# $(6) settings of the flow
+# $(6) settings of the flow, $(7) the prefix of another build whose sources this one lays out, in place of patches
 define LAYOUT_BUILD
+$(1)_SRC := $(if $(7),$$($(7)_SRC),$(3)/src)
 $(1)_MAKE = $$(MAKE) --no-print-directory FLOW_DIR=$(3) CONFIG=$(2) SDC_FILES="$(5)" \
-	RTL_FILES="$$$$(echo $(3)/src/rtl/*.v)" VIEWS_BUILD=$(3) VIEWS_ROUTE=route $(6)
+	RTL_FILES="$$$$(echo $$($(1)_SRC)/rtl/*.v)" VIEWS_BUILD=$(3) VIEWS_ROUTE=route $(6)
 
+ifeq ($(7),)
 $(1)-src:
 	@env STAMP_DIR=$(3)/stamps LOG_DIR=$(3)/logs $$(REDO) $(1)_src \
 		"$$(ECO_SOURCES) $$(ECO_PATCHES) $(4) flow/eco_src.sh" "$(3)/src/design.json" sh flow/eco_src.sh $(3)/src $$(ECO_PATCHES) $(4)
+else
+$(1)-src: $(7)-src
+endif
 
-$(1)-place $(1)-route $(1)-gds $(1)-views: $(1)-%: $(1)-src platform
+$(1)-place $(1)-cts $(1)-route $(1)-gds $(1)-views: $(1)-%: $(1)-src platform
 	@$$($(1)_MAKE) $$*
 
 # for the run records, not checks: setup slack by path class at placement and on the routed layout, the repair cells
@@ -383,6 +395,12 @@ LP_CONFIG := $(DESIGN_NAME)_lp
 LP_DIR := build/lp
 LP_SETTINGS := SCAN_ORDER=leaf RF_CLOCK_LEVELS=2 RF_CLOCK_GATES=ICGx8DC CTS_ARGS="$(LP_CTS_ARGS)"
 $(eval $(call LAYOUT_BUILD,lp,$(LP_CONFIG),$(LP_DIR),grades/lp/design.patch grades/lp/rtl.patch,$(SDC_FILES),$(LP_SETTINGS)))
+
+# release 1.6: release 1.5's sources laid out again with groups of spare cells for metal-only fixes
+SPARE_CONFIG := $(DESIGN_NAME)_spare
+SPARE_DIR := build/spare
+SPARE_SETTINGS := $(LP_SETTINGS) SPARE_CELLS=1
+$(eval $(call LAYOUT_BUILD,spare,$(SPARE_CONFIG),$(SPARE_DIR),,$(SDC_FILES),$(SPARE_SETTINGS),lp))
 
 # no control output unknown after either reset, on the gated wrapper's RTL
 lp-fourstate: lp-src
@@ -434,6 +452,18 @@ lp-test-checks: lp-place eco-src
 		test $$? -ne 0 && grep -q '^RTL EQUIVALENCE FAIL: [1-9][0-9]* of [0-9]* points unproven' $(LP_BAD_DIR)/rtl_equivalence.log \
 		|| { echo "the RTL equivalence did not fail on bank 0 read with bank 1's enable"; exit 1; }
 	@echo "lp-test-checks: each check failed on its bad input"
+
+# the floorplan check must fail on a spare input moved off its tie onto a signal net
+SPARE_BAD_DIR := $(SPARE_DIR)/bad_inputs
+spare-test-checks: spare-cts
+	@rm -rf $(SPARE_BAD_DIR) && mkdir -p $(SPARE_BAD_DIR)
+	@CHECK_DB=$(SPARE_DIR)/results/6_cts.odb CHECK_OUT=$(SPARE_BAD_DIR)/spare_input_on_signal.odb \
+		$(PNR_CMD) tests/cases/spare_input_on_signal.tcl > $(SPARE_BAD_DIR)/case.log 2>&1
+	@CHECK_DB=$(SPARE_BAD_DIR)/spare_input_on_signal.odb NETLIST=$(SPARE_DIR)/synth/$(DESIGN_NAME).v SPARE_CELLS=1 \
+		$(PNR_CMD) scripts/check_floorplan.tcl > $(SPARE_BAD_DIR)/check_floorplan.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL spare_ties  *1 spare inputs or tie nets off their group.s tie {spare_00_nand2_0/A on ' \
+		$(SPARE_BAD_DIR)/check_floorplan.log || { echo "check_floorplan did not fail on a spare input on a signal net"; exit 1; }
+	@echo "spare-test-checks: the check failed on its bad input"
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
@@ -520,38 +550,37 @@ ci:
 
 ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate lp-fourstate lp-wrapper
 
-ci-layout: grade-ci lp-ci lp-wrapper-proof ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
+ci-layout: grade-ci lp-ci spare-ci spare-test-checks lp-wrapper-proof ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
 	check-abstract eco-scan-sim eco-check-routed test-checks
 
-# the whole sign-off of the four configurations from a clean checkout, with the project's own checks
+# the whole sign-off of the five configurations from a clean checkout, with the project's own checks
 # SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves the figures
-SIGNOFF_CORES ?= 8
+# The runs go two at a time, each with its own folder and log, since most of a run is the DRC deck on one thread and
+# each takes up to about 11 GB; four at once beside other work ran out of memory (run 18). A recording run goes alone,
+# since each run rewrites runs/signoff.csv. Each log is printed when all have ended, and one that fails fails make.
+CONFIGS := $(DESIGN_NAME) $(ECO_CONFIG) $(GRADE_CONFIG) $(LP_CONFIG) $(SPARE_CONFIG)
 SIGNOFF_ARGS ?=
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_CORES ?= 6
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
 	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract \
-	grade-checks lp-checks lp-fourstate lp-wrapper lp-wrapper-proof lp-rtl-equivalence lp-test-checks
-signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
-	signoff run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_CONFIG) $(SIGNOFF_ARGS)
-	signoff run signoff/$(GRADE_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE_CONFIG) $(SIGNOFF_ARGS)
-	signoff run signoff/$(LP_CONFIG).toml -j $(SIGNOFF_CORES) --out build/signoff/$(LP_CONFIG) $(SIGNOFF_ARGS)
-	python3 scripts/power_classes.py build/signoff/$(ECO_CONFIG) build/signoff/$(LP_CONFIG) > build/signoff/power_classes.txt
+	grade-checks lp-checks lp-fourstate lp-wrapper lp-wrapper-proof lp-rtl-equivalence lp-test-checks \
+	spare-checks spare-test-checks
+# $(1) suffix of each run's folder and log, $(2) the runs' arguments, $(3) how many at a time
+RUN_CONFIGS = mkdir -p build/signoff; rm -f $(CONFIGS:%=build/signoff/%$(1).exit); \
+	printf '%s\n' $(CONFIGS) | xargs -P $(3) -I CONFIG sh -c \
+	'signoff run signoff/CONFIG.toml $(2) -j $(SIGNOFF_CORES) --out build/signoff/CONFIG$(1) \
+	> build/signoff/CONFIG$(1).log 2>&1; echo $$? > build/signoff/CONFIG$(1).exit'; \
+	status=0; for config in $(CONFIGS); do \
+		echo "signoff run signoff/$$config.toml $(2) -j $(SIGNOFF_CORES) --out build/signoff/$${config}$(1)"; \
+		cat build/signoff/$${config}$(1).log; \
+		test "$$(cat build/signoff/$${config}$(1).exit 2>/dev/null)" = 0 || status=1; \
+	done; test $$status = 0
+signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis spare-analysis
+	@$(call RUN_CONFIGS,,$(SIGNOFF_ARGS),$(if $(findstring --record,$(SIGNOFF_ARGS)),1,$(SIGNOFF_PARALLEL)))
+	python3 scripts/power_classes.py build/signoff/$(ECO_CONFIG) build/signoff/$(LP_CONFIG) build/signoff/$(SPARE_CONFIG) \
+		> build/signoff/power_classes.txt
 
-# the release bars of the four configurations, each on its own folder
-# The runs go two at a time, each with its own folder and log, since most of a run is the DRC deck on one thread and
-# each takes up to about 11 GB; four at once beside other work ran out of memory (run 18). They write nothing to the
-# record. Each log is printed when all have ended, and one that fails fails make.
-RELEASE_CONFIGS := $(DESIGN_NAME) $(ECO_CONFIG) $(GRADE_CONFIG) $(LP_CONFIG)
-RELEASE_PARALLEL ?= 2
-RELEASE_CORES ?= 6
+# the release bars of the five configurations, each on its own folder; they write nothing to the record
 release: $(OWN_CHECKS)
-	@mkdir -p build/signoff
-	@rm -f $(RELEASE_CONFIGS:%=build/signoff/%_release.exit)
-	@printf '%s\n' $(RELEASE_CONFIGS) | xargs -P $(RELEASE_PARALLEL) -I CONFIG sh -c \
-		'signoff run signoff/CONFIG.toml --release -j $(RELEASE_CORES) --out build/signoff/CONFIG_release \
-		> build/signoff/CONFIG_release.log 2>&1; echo $$? > build/signoff/CONFIG_release.exit'; \
-	status=0; for config in $(RELEASE_CONFIGS); do \
-		echo "signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff/$${config}_release"; \
-		cat build/signoff/$${config}_release.log; \
-		test "$$(cat build/signoff/$${config}_release.exit 2>/dev/null)" = 0 || status=1; \
-	done; exit $$status
+	@$(call RUN_CONFIGS,_release,--release,$(SIGNOFF_PARALLEL))

@@ -291,6 +291,12 @@ report_stage_timing 6_2_cts_repaired
 report_clock_skew > $reports/6_2_cts_repaired.skew.rpt
 report_clock_skew -hold >> $reports/6_2_cts_repaired.skew.rpt
 
+# spare cells on free sites, once the tree and its repair have placed their cells (release 1.6, flow/spare.tcl)
+if {[info exists ::env(SPARE_CELLS)]} {
+    source [file dirname [info script]]/spare.tcl
+    check_placement -verbose
+}
+
 # every register file clock pin is still driven by its own gate
 if {$rf_gates ne ""} {
     dict for {iterm gate} $gate_of {

@@ -251,6 +251,35 @@ if {[regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
     file copy -force $results/8_route.v $views/$design.v
     file copy -force $results/8_route.spef $views/$design.spef
 
+} elseif {$part eq "spares"} {
+    # spare cells for a metal-only fix, lower left corner and orientation as placed
+    read_db $results/8_route.odb
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+        lassign [$inst getLocation] x y
+        set tie ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set tie [$net getName]
+            }
+        }
+        lappend spares [list [$inst getName] [[$inst getMaster] getName] $group \
+            [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] $tie]
+    }
+    if {![llength $spares]} {
+        error "views: $results/8_route.odb holds no spare cells"
+    }
+    set channel [open $views/${design}_spares.csv w]
+    puts $channel instance,cell,group,x_um,y_um,orientation,tie_net
+    foreach spare [lsort -dictionary -index 0 $spares] {
+        puts $channel [join $spare ,]
+    }
+    close $channel
+
 } else {
-    error "views: unknown part $part, one of MODE_CORNER, timing_MODE_CORNER, func, shift, common"
+    error "views: unknown part $part, one of MODE_CORNER, timing_MODE_CORNER, func, shift, common, spares"
 }

@@ -239,17 +239,24 @@ proc clock_port {net} {
     }
     set clock_of_net($net) $port
 }
+# spare flip-flops (spare_*) are tied low and belong to no chain: they are counted apart
 set flops {}
 set plain {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match SDFH* $master]} {
+            dict set spare_flops [$inst getName] 0
+        }
+    } elseif {[string match SDFH* $master]} {
         dict set flops [$inst getName] 0
     } elseif {[string match DFF* $master]} {
         lappend plain [$inst getName]
     }
 }
-verdict scan_flops [expr {![llength $plain] && [dict size $flops]}] "[dict size $flops] scan flip-flops, [llength $plain] plain"
+verdict scan_flops [expr {![llength $plain] && [dict size $flops]}] \
+    "[dict size $flops] scan flip-flops, [llength $plain] plain, [dict size $spare_flops] spare flip-flops left out"
 # loads of a net seen through buffers and the inverters that repair adds in pairs: {pin ITERM} or {port NAME}
 proc loads {net} {
     set found {}
@@ -281,8 +288,12 @@ for {set index 0} {$index < 8} {incr index} {
         set next {}
         foreach load $found {
             lassign $load kind object
-            if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI" && [dict exists $flops [[$object getInst] getName]]} {
+            if {$kind ne "pin" || [[$object getMTerm] getName] ne "SI"} continue
+            set name [[$object getInst] getName]
+            if {[dict exists $flops $name]} {
                 lappend next [$object getInst]
+            } elseif {[dict exists $spare_flops $name]} {
+                dict set spare_flops $name 1
             }
         }
         if {[llength $next] != 1} {
@@ -306,13 +317,197 @@ for {set index 0} {$index < 8} {incr index} {
         "$length flip-flops, clock [join [dict keys $clocks] {, }], ends at $end"
 }
 set unchained [llength [lmap {name on} $flops { if {$on} continue; set name }]]
-verdict chain_cover [expr {!$unchained}] "$unchained scan flip-flops on no chain"
+set spares_chained [lmap {name on} $spare_flops { if {!$on} continue; set name }]
+verdict chain_cover [expr {!$unchained && ![llength $spares_chained]}] \
+    "$unchained scan flip-flops on no chain, [llength $spares_chained] spare flip-flops on a chain [lrange $spares_chained 0 1]"
 foreach clock {clk axi_clk} {
     set lengths [lmap {index chain} $chains { if {[lindex $chain 1] ne $clock} continue; lindex $chain 0 }]
     if {[llength $lengths]} {
         set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
         verdict "chains $clock" [expr {$spread <= 1}] "[llength $lengths] chains of [join $lengths {, }]"
     }
+}
+
+# spare cells (SPARE_CELLS builds only): every group holds the mix, all RVT, with every input on its own group's tie
+# and every output open, on no clock net, fixed in place, the gates and ties dont_touch, and every row site within
+# 20 um (Manhattan, to the cell's centre) of a spare of each kind
+set spare_mix {INVx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO22x1 1 AOI22x1 1 XOR2x1 1 BUFx4f 1 SDFHx1 2 ICGx1 1}
+set spare_limit 20.0
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+        dict lappend spare_groups $group $inst
+    }
+}
+set spare_step [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""}]
+if {!$spare_step} {
+    verdict spares [expr {![dict size $spare_groups]}] "[dict size $spare_groups] spare groups in a build without the spare step"
+} else {
+    set wrong_mix {}
+    set wrong_ties {}
+    set open_faults {}
+    set clocked {}
+    set unfixed {}
+    set touch_faults {}
+    set kind_count {}
+    set centres {}
+    dict for {group cells} $spare_groups {
+        set counts {}
+        set tie ""
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(\w+)_ASAP7_75t_R$} $master -> kind]} {
+                lappend wrong_mix "[$inst getName] is $master"
+                continue
+            }
+            dict incr counts $kind
+            if {$kind eq "TIELOx1"} {
+                set tie $inst
+            } else {
+                dict incr kind_count $kind
+                set box [$inst getBBox]
+                dict lappend centres $kind [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend unfixed "[$inst getName] [$inst getPlacementStatus]"
+            }
+            if {[$inst isDoNotTouch] != ![string match SDFH* $kind]} {
+                lappend touch_faults [$inst getName]
+            }
+        }
+        foreach {kind count} [concat $spare_mix TIELOx1 1] {
+            set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+            if {$found != $count} {
+                lappend wrong_mix "group $group holds $found $kind"
+            }
+        }
+        if {[dict size $counts] != [llength $spare_mix] / 2 + 1} {
+            lappend wrong_mix "group $group holds [dict keys $counts]"
+        }
+        set low [expr {$tie eq "" ? "NULL" : [[$tie findITerm L] getNet]}]
+        if {$low ne "NULL" && [llength [$low getBTerms]]} {
+            lappend wrong_ties "[$low getName] reaches a port"
+        }
+        if {$low ne "NULL"} {
+            foreach iterm [$low getITerms] {
+                if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
+                    lappend wrong_ties "[$low getName] reaches [[$iterm getInst] getName]"
+                }
+            }
+        }
+        foreach inst $cells {
+            if {$inst eq $tie} continue
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[$mterm getName]"
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    lappend clocked $pin
+                }
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    if {$net ne "NULL"} {
+                        lappend open_faults "$pin drives [$net getName]"
+                    }
+                } elseif {$low eq "NULL" || $net ne $low} {
+                    lappend wrong_ties "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+                }
+            }
+        }
+    }
+    set mix_text [join [lmap {kind count} $spare_mix { format "%s %d" $kind [expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}] }] {, }]
+    verdict spare_mix [expr {[dict size $spare_groups] && ![llength $wrong_mix]}] \
+        "[dict size $spare_groups] groups, [tcl::mathop::+ 0 {*}[dict values $kind_count]] spare cells ($mix_text) [lrange $wrong_mix 0 2]"
+    verdict spare_ties [expr {![llength $wrong_ties]}] "[llength $wrong_ties] spare inputs or tie nets off their group's tie [lrange $wrong_ties 0 2]"
+    verdict spare_outputs [expr {![llength $open_faults]}] "[llength $open_faults] spare outputs connected [lrange $open_faults 0 2]"
+    verdict spare_clocks [expr {![llength $clocked]}] "[llength $clocked] spare pins on a clock net [lrange $clocked 0 2]"
+    verdict spare_fixed [expr {![llength $unfixed] && ![llength $touch_faults]}] \
+        "[llength $unfixed] spares not fixed [lrange $unfixed 0 1], [llength $touch_faults] with dont_touch other than gates, clock gates and ties alone [lrange $touch_faults 0 1]"
+
+    # The distance along a row to the nearest spare is the lower envelope of one cone a spare, so its maximum lies at a
+    # row end or where the cones of two neighbours cross, once the cones that another covers are dropped.
+    proc row_worst {x0 x1 y centres} {
+        set cones {}
+        foreach centre $centres {
+            lassign $centre cx cy
+            set rise [expr {abs($y - $cy)}]
+            if {$rise < 60.0} {
+                lappend cones [list $cx $rise]
+            }
+        }
+        if {![llength $cones]} {
+            return [list 60.0 $x0]
+        }
+        set kept {}
+        set reach {}
+        foreach cone [lsort -real -index 0 $cones] {
+            lassign $cone cx rise
+            if {$reach ne "" && $reach + $cx <= $rise} continue
+            lappend kept $cone
+            if {$reach eq "" || $rise - $cx < $reach} {
+                set reach [expr {$rise - $cx}]
+            }
+        }
+        set cones {}
+        set reach {}
+        foreach cone [lreverse $kept] {
+            lassign $cone cx rise
+            if {$reach ne "" && $reach - $cx <= $rise} continue
+            set cones [linsert $cones 0 $cone]
+            if {$reach eq "" || $rise + $cx < $reach} {
+                set reach [expr {$rise + $cx}]
+            }
+        }
+        set candidates [list $x0 $x1]
+        foreach left [lrange $cones 0 end-1] right [lrange $cones 1 end] {
+            set x [expr {([lindex $left 0] + [lindex $right 0] + [lindex $right 1] - [lindex $left 1]) / 2.0}]
+            if {$x > $x0 && $x < $x1} {
+                lappend candidates $x
+            }
+        }
+        set worst -1.0
+        foreach x $candidates {
+            set distance 1e9
+            foreach cone $cones {
+                set distance [expr {min($distance, abs($x - [lindex $cone 0]) + [lindex $cone 1])}]
+            }
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_x $x
+            }
+        }
+        list $worst $worst_x
+    }
+    set far {}
+    set worst_of {}
+    foreach {kind count} $spare_mix {
+        set kind_centres [expr {[dict exists $centres $kind] ? [dict get $centres $kind] : {}}]
+        set worst {-1 0 0}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set site_width [[$row getSite] getWidth]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set x0 [expr {([$box xMin] + $site_width / 2.0) / $dbu}]
+            set x1 [expr {([$box xMax] - $site_width / 2.0) / $dbu}]
+            lassign [row_worst $x0 $x1 $y $kind_centres] distance x
+            if {$distance > [lindex $worst 0]} {
+                set worst [list $distance $x $y]
+            }
+        }
+        dict set worst_of $kind $worst
+        if {[lindex $worst 0] > $spare_limit} {
+            lappend far [format "%s %.2f um at (%.2f, %.2f)" $kind {*}$worst]
+        }
+    }
+    set overall [lindex [lsort -real -decreasing -index 1 [lmap {kind worst} $worst_of { list $kind [lindex $worst 0] }]] 0]
+    verdict spare_distance [expr {![llength $far]}] [format "worst %.2f um (%s) against %.0f um, %d kinds over it %s" \
+        [lindex $overall 1] [lindex $overall 0] $spare_limit [llength $far] [lrange $far 0 1]]
+    set report [open [file rootname $design].spare_distance.txt w]
+    puts $report "kind worst_um x_um y_um"
+    dict for {kind worst} $worst_of {
+        puts $report [format "%s %.2f %.2f %.2f" $kind {*}$worst]
+    }
+    close $report
 }
 
 # threshold flavours: SLVT at most 28% of the cells

@@ -38,10 +38,40 @@ verdict constraints [expr {![llength $unmatched]}] "[llength $unmatched] queries
 # unconstrained endpoints and ports, clocks and loops
 set report $reports/check_setup.rpt
 check_setup -verbose > $report
+# spare pins (spare_*) are tied low by design and counted apart, with a heading left out once all its pins are spares
 set channel [open $report]
-set problems [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
+set lines [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
 close $channel
-verdict timing_setup [expr {![llength $problems]}] "[llength $problems] lines in $report [lrange $problems 0 1]"
+set problems {}
+set heading ""
+set items 0
+set shown 0
+set spare_pins 0
+foreach line $lines {
+    if {![string match {[ \t]*} $line]} {
+        if {$heading ne "" && !$items} {
+            lappend problems $heading
+        }
+        set heading $line
+        set items 0
+        set shown 0
+        continue
+    }
+    incr items
+    if {[string match spare_* [string trim $line]]} {
+        incr spare_pins
+        continue
+    }
+    if {!$shown && $heading ne ""} {
+        lappend problems $heading
+        set shown 1
+    }
+    lappend problems $line
+}
+if {$heading ne "" && !$items} {
+    lappend problems $heading
+}
+verdict timing_setup [expr {![llength $problems]}] "[llength $problems] lines in $report [lrange $problems 0 1], $spare_pins spare pins left out"
 
 # macros: placed and fixed inside the core, on the manufacturing grid, apart from each other
 set core [$block getCoreArea]

@@ -30,15 +30,21 @@ set pool [data_pins {u_totals.* u_pipe*.u_pool_view.*}]
 set inputs [get_ports {upd* s_axi_* rst_n axi_rst_n}]
 set outputs [get_ports {adm* pause* s_axi_*}]
 
-# worst slack, total negative slack and count of the path ends that a query gives, one path per end
+# worst slack, total negative slack and count of the path ends that a query gives, one path per end, and of those
+# with more than 80 ps of slack, the room that a spare gate at RVT and its wire take in a metal-only fix
+set spare_room 80.0
 proc class_slack {args} {
     set worst ""
     set total 0.0
     set ends 0
+    set roomy 0
     foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args] {
         set slack [get_property $path slack]
         if {$slack eq "" || $slack > 1e29} continue
         incr ends
+        if {$slack > $::spare_room} {
+            incr roomy
+        }
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
@@ -46,7 +52,7 @@ proc class_slack {args} {
             set total [expr {$total + $slack}]
         }
     }
-    list $worst $total $ends
+    list $worst $total $ends $roomy
 }
 
 set classes [list \
@@ -84,14 +90,14 @@ dict for {group pins} [stage_endpoints] {
 }
 set out [open $::env(CHECK_OUT) w]
 puts $out "# setup slack by class at SS, [file tail $::env(CHECK_DB)], $parasitics"
-puts $out [format "%-40s %10s %12s %8s" class wns_ps tns_ps ends]
+puts $out [format "%-40s %10s %12s %8s %10s" class wns_ps tns_ps ends over_80ps]
 set details {}
 foreach {name query} $classes {
-    lassign [class_slack {*}$query] worst total ends
+    lassign [class_slack {*}$query] worst total ends roomy
     if {$worst eq ""} {
         error "path_classes: no timed path in class $name"
     }
-    puts $out [format "%-40s %10.1f %12.1f %8d" $name $worst $total $ends]
+    puts $out [format "%-40s %10.1f %12.1f %8d %10d" $name $worst $total $ends $roomy]
     lappend details $name $query
 }
 puts $out [format "%-40s %10.1f %12.1f" all [worst_slack -max] [total_negative_slack -max]]

@@ -45,9 +45,11 @@ def read_netlist(path, top):
         for name in names.split(","):
             ports[name.strip()] = (direction, width)
     cells = {}
-    for master in re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s+\S+\s*\(", body, re.M):
+    spare_flops = 0
+    for master, name in re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(", body, re.M):
         cells[master] = cells.get(master, 0) + 1
-    return ports, cells
+        spare_flops += name.startswith("spare_") and master.startswith("SDFH")
+    return ports, cells, spare_flops
 
 
 def kit_models(platform, flavours, work):
@@ -180,17 +182,19 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     chains = read_chains(arguments.chains)
-    ports, cells = read_netlist(arguments.netlist, arguments.top)
+    ports, cells, spare_flops = read_netlist(arguments.netlist, arguments.top)
     if "scan_in" not in ports or "scan_out" not in ports or "scan_en" not in ports:
         fail(f"{arguments.netlist} has no scan_in, scan_out or scan_en port")
     width = ports["scan_in"][1]
     if sorted(chains) != list(range(int(re.match(r"\[(\d+):", width).group(1)) + 1 if width else 1)):
         fail(f"the chain table lists chains {sorted(chains)}, the netlist has scan_in{width}")
-    flops = sum(count for master, count in cells.items() if master.startswith("SDFH"))
+    # spare flip-flops (spare_*) are tied low and on no chain
+    flops = sum(count for master, count in cells.items() if master.startswith("SDFH")) - spare_flops
     chained = sum(length for clock, length in chains.values())
     if flops != chained:
-        fail(f"the netlist holds {flops} scan flip-flops, the chains {chained}")
-    print(f"scan_sim: {len(chains)} chains, {chained} flip-flops, {WINDOW} bits compared on each")
+        fail(f"the netlist holds {flops} scan flip-flops besides {spare_flops} spares, the chains {chained}")
+    print(f"scan_sim: {len(chains)} chains, {chained} flip-flops, {WINDOW} bits compared on each, "
+          f"{spare_flops} spare flip-flops left out")
 
     flavours = sorted({master.rsplit("_", 1)[1] + "VT" for master in cells})
     flavours = [flavour for flavour in arguments.flavours.split() if flavour in flavours]
