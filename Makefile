@@ -45,7 +45,7 @@ ODB = $(RESULTS_DIR)/$(1).odb
 	check-routed check-withdrawn check-flow ci-flow scan-sim fourstate clean-flow eco-src eco-synth eco-patch eco eco-route \
 	eco-gds eco-image eco-bench eco-equivalence eco-early eco-check-floorplan eco-check-routed eco-check-withdrawn \
 	eco-check-flow eco-scan-sim eco-fourstate eco-frozen eco-analysis views check-views base-views check-abstract test-checks \
-	test-fourstate bench $(foreach build,grade lp spare,$(addprefix $(build)-,src place cts route gds views ci checks analysis)) lp-test-checks lp-fourstate lp-wrapper lp-rtl-equivalence spare-test-checks \
+	test-fourstate bench $(foreach build,grade lp spare,$(addprefix $(build)-,src place cts route gds views ci checks analysis)) lp-test-checks lp-fourstate lp-wrapper lp-rtl-equivalence spare-test-checks spare-test-views spare-picture \
 	function ci ci-sources ci-layout signoff release
 
 platform:
@@ -402,6 +402,12 @@ SPARE_DIR := build/spare
 SPARE_SETTINGS := $(LP_SETTINGS) SPARE_CELLS=1
 $(eval $(call LAYOUT_BUILD,spare,$(SPARE_CONFIG),$(SPARE_DIR),,$(SDC_FILES),$(SPARE_SETTINGS),lp))
 
+# the spare cells marked over the spare build's routed layout, for the run records
+SPARE_PICTURE := $(SPARE_DIR)/reports/$(DESIGN_NAME)_spares.png
+spare-picture: spare-gds
+	env IMAGE_GDS=$(SPARE_DIR)/results/$(DESIGN_NAME).gds IMAGE_DEF=$(SPARE_DIR)/results/8_route.def IMAGE_MARK='^spare_' \
+		IMAGE_OUT=$(SPARE_PICTURE) IMAGE_WIDTH=600 $(KLAYOUT_CMD) flow/image.py
+
 # no control output unknown after either reset, on the gated wrapper's RTL
 lp-fourstate: lp-src
 	$(FOURSTATE_CMD) --root $(LP_DIR)/src
@@ -453,17 +459,32 @@ lp-test-checks: lp-place eco-src
 		|| { echo "the RTL equivalence did not fail on bank 0 read with bank 1's enable"; exit 1; }
 	@echo "lp-test-checks: each check failed on its bad input"
 
-# the floorplan check must fail on a spare input moved off its tie onto a signal net
+# the floorplan check must fail on a spare input moved off its tie onto a signal net, and on a group of spares moved
+# 12 um away from its point
 SPARE_BAD_DIR := $(SPARE_DIR)/bad_inputs
+SPARE_CASE = CHECK_DB=$(SPARE_DIR)/results/6_cts.odb CHECK_OUT=$(SPARE_BAD_DIR)/$(1).odb \
+		$(PNR_CMD) tests/cases/$(1).tcl > $(SPARE_BAD_DIR)/$(1)_case.log 2>&1 && \
+	CHECK_DB=$(SPARE_BAD_DIR)/$(1).odb NETLIST=$(SPARE_DIR)/synth/$(DESIGN_NAME).v SPARE_CELLS=1 \
+		$(PNR_CMD) scripts/check_floorplan.tcl > $(SPARE_BAD_DIR)/$(1).log 2>&1; \
+	test $$? -ne 0 && grep -q $(2) $(SPARE_BAD_DIR)/$(1).log || { echo "check_floorplan did not fail on $(3)"; exit 1; }
 spare-test-checks: spare-cts
 	@rm -rf $(SPARE_BAD_DIR) && mkdir -p $(SPARE_BAD_DIR)
-	@CHECK_DB=$(SPARE_DIR)/results/6_cts.odb CHECK_OUT=$(SPARE_BAD_DIR)/spare_input_on_signal.odb \
-		$(PNR_CMD) tests/cases/spare_input_on_signal.tcl > $(SPARE_BAD_DIR)/case.log 2>&1
-	@CHECK_DB=$(SPARE_BAD_DIR)/spare_input_on_signal.odb NETLIST=$(SPARE_DIR)/synth/$(DESIGN_NAME).v SPARE_CELLS=1 \
-		$(PNR_CMD) scripts/check_floorplan.tcl > $(SPARE_BAD_DIR)/check_floorplan.log 2>&1; \
-		test $$? -ne 0 && grep -q '^FAIL spare_ties  *1 spare inputs or tie nets off their group.s tie {spare_00_nand2_0/A on ' \
-		$(SPARE_BAD_DIR)/check_floorplan.log || { echo "check_floorplan did not fail on a spare input on a signal net"; exit 1; }
-	@echo "spare-test-checks: the check failed on its bad input"
+	@$(call SPARE_CASE,spare_input_on_signal,'^FAIL spare_ties  *1 spare inputs or tie nets off their group.s tie {spare_00_nand2_0/A on ',a spare input on a signal net)
+	@$(call SPARE_CASE,spare_group_moved,'^FAIL spare_distance  *worst 2[0-9.]* um',a group of spares moved away from its point)
+	@echo "spare-test-checks: the check failed on each bad input"
+
+# the views check must fail on a spare list that lacks one spare of the netlist
+spare-test-views: spare-views
+	@rm -rf $(SPARE_BAD_DIR)/views && mkdir -p $(SPARE_BAD_DIR)/views
+	@for view in $(filter-out $(DESIGN_NAME)_spares.csv,$(VIEW_FILES)); do \
+		ln -s $(abspath $(SPARE_DIR))/views/$$view $(SPARE_BAD_DIR)/views/$$view; done
+	@sed -f tests/cases/spare_list_row_dropped.sed $(SPARE_DIR)/views/$(DESIGN_NAME)_spares.csv \
+		> $(SPARE_BAD_DIR)/views/$(DESIGN_NAME)_spares.csv
+	@python3 scripts/check_views.py $(SPARE_BAD_DIR)/views --top $(DESIGN_NAME) --timing $(SPARE_DIR)/reports/views \
+		> $(SPARE_BAD_DIR)/check_views.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL spares: $(DESIGN_NAME).v has 1 spare cell(s) that $(DESIGN_NAME)_spares.csv lacks: spare_07_xor2_0' \
+		$(SPARE_BAD_DIR)/check_views.log || { echo "check_views did not fail on a spare list without spare_07_xor2_0"; exit 1; }
+	@echo "spare-test-views: the check failed on its bad input"
 
 # every own check must fail on its bad input from tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
@@ -565,7 +586,7 @@ SIGNOFF_CORES ?= 6
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
 	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract \
 	grade-checks lp-checks lp-fourstate lp-wrapper lp-wrapper-proof lp-rtl-equivalence lp-test-checks \
-	spare-checks spare-test-checks
+	spare-checks spare-test-checks spare-test-views
 # $(1) suffix of each run's folder and log, $(2) the runs' arguments, $(3) how many at a time
 RUN_CONFIGS = mkdir -p build/signoff; rm -f $(CONFIGS:%=build/signoff/%$(1).exit); \
 	printf '%s\n' $(CONFIGS) | xargs -P $(3) -I CONFIG sh -c \
@@ -576,7 +597,7 @@ RUN_CONFIGS = mkdir -p build/signoff; rm -f $(CONFIGS:%=build/signoff/%$(1).exit
 		cat build/signoff/$${config}$(1).log; \
 		test "$$(cat build/signoff/$${config}$(1).exit 2>/dev/null)" = 0 || status=1; \
 	done; test $$status = 0
-signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis spare-analysis
+signoff: $(OWN_CHECKS) eco-analysis grade-analysis lp-analysis spare-analysis spare-picture
 	@$(call RUN_CONFIGS,,$(SIGNOFF_ARGS),$(if $(findstring --record,$(SIGNOFF_ARGS)),1,$(SIGNOFF_PARALLEL)))
 	python3 scripts/power_classes.py build/signoff/$(ECO_CONFIG) build/signoff/$(LP_CONFIG) build/signoff/$(SPARE_CONFIG) \
 		> build/signoff/power_classes.txt

@@ -39,23 +39,28 @@ def components(path):
     return placed
 
 
-# an ECO's picture marks the cells that it added to the base, fill aside, over dimmed metal
-marked = "IMAGE_BASE_DEF" in os.environ
+# an ECO's picture marks the cells that it added to the base, fill aside, over dimmed metal, and the spare build's
+# picture marks its spare cells by name
+marked = "IMAGE_BASE_DEF" in os.environ or "IMAGE_MARK" in os.environ
 if marked:
     sizes = {}
     for path in glob.glob(f"{platform}/lef/*.lef"):
         for master, size_x, size_y in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(path).read(),
                                                  re.S):
             sizes[master] = (float(size_x), float(size_y))
-    base = components(os.environ["IMAGE_BASE_DEF"])
-    added = {name: place for name, place in components(os.environ["IMAGE_ECO_DEF"]).items()
-             if name not in base and not re.match(r"(FILLER|DECAP|TAP)", place[0])}
+    if "IMAGE_MARK" in os.environ:
+        added = {name: place for name, place in components(os.environ["IMAGE_DEF"]).items()
+                 if re.match(os.environ["IMAGE_MARK"], name)}
+    else:
+        base = components(os.environ["IMAGE_BASE_DEF"])
+        added = {name: place for name, place in components(os.environ["IMAGE_ECO_DEF"]).items()
+                 if name not in base and not re.match(r"(FILLER|DECAP|TAP)", place[0])}
     marks = layout.layer(1001, 0)
     for master, x, y in added.values():
         size_x, size_y = sizes.get(master, (0.216, 0.27))
         # a margin of 0.5 um keeps a lone gate visible at the picture's scale
         top.shapes(marks).insert(pya.DBox(x - 0.5, y - 0.5, x + size_x + 0.5, y + size_y + 0.5))
-    print(f"image: {len(added)} added cells marked")
+    print(f"image: {len(added)} cells marked")
 
 # signal metal by layer, without the supply mesh above M7 or the inside of the cells
 view.clear_layers()
@@ -68,6 +73,8 @@ for number, colour in colours.items():
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 outlines = [("1000/0@1", 0xffffff), ("235/0@1", 0xffffff)] if not marked else [("1001/0@1", 0xffe020)]
+if "IMAGE_MARK" in os.environ:
+    outlines.insert(0, ("1000/0@1", 0xffffff))
 for source, colour in outlines:
     properties = pya.LayerPropertiesNode()
     properties.source = source

@@ -596,6 +596,44 @@ def compare(reference, name, pins, failures):
         failures.append(f"FAIL direction: {name} differs from the netlist on {' '.join(wrong[:8])}")
 
 
+def spare_list(views, top, size, failures):
+    # the spare build's list of spare cells against its netlist: every spare listed once, with its cell, group and a
+    # place inside the block
+    cells = dict((name, cell) for cell, name in
+                 re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(", (views / f"{top}.v").read_text(), re.M))
+    spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
+    path = views / f"{top}_spares.csv"
+    if not path.is_file():
+        if spares:
+            failures.append(f"FAIL spares: {top}.v holds {len(spares)} spare cells and {path.name} is missing")
+        return 0
+    with open(path) as listing:
+        rows = list(csv.DictReader(listing))
+    listed = {}
+    for row in rows:
+        name = row.get("instance", "")
+        place = (row.get("x_um"), row.get("y_um"))
+        if not re.fullmatch(r"spare_(\d+)_\w+", name) or name in listed:
+            failures.append(f"FAIL spares: {path.name} lists {name!r} twice or under no spare name")
+            continue
+        listed[name] = row
+        if spares.get(name) != row.get("cell"):
+            failures.append(f"FAIL spares: {name} is {row.get('cell')} in {path.name} and {spares.get(name)} in {top}.v")
+        if row.get("group") != name.split("_")[1]:
+            failures.append(f"FAIL spares: {name} is in group {row.get('group')} in {path.name}")
+        try:
+            inside = size is not None and 0 <= float(place[0]) <= size[0] and 0 <= float(place[1]) <= size[1]
+        except (TypeError, ValueError):
+            inside = False
+        if not inside:
+            failures.append(f"FAIL spares: {name} at {place} lies outside the block")
+    unlisted = sorted(set(spares) - set(listed))
+    if unlisted:
+        failures.append(f"FAIL spares: {top}.v has {len(unlisted)} spare cell(s) that {path.name} lacks: "
+                        f"{' '.join(unlisted[:4])}")
+    return len(listed)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks that the hand-off views of a block agree on its pins, and "
                                      "that its timing models are not optimistic against its own timing.")
@@ -639,6 +677,7 @@ def main():
         failures.append(f"FAIL unparsed: {top}_pins.csv {error}")
     small_views(views, top, failures)
     timing_models(views, top, arguments.timing, models, failures)
+    spares = spare_list(views, top, size, failures)
 
     reference = found.get(f"{top}.v")
     if reference is not None:
@@ -655,6 +694,8 @@ def main():
     print(f"check_views: {len(reference)} pins agree in the abstract, the {len(MODELS)} timing models, the netlist"
           " and the pin list")
     print(f"check_views: no timing model is optimistic against the block's own timing by more than {TOLERANCE} ps")
+    if spares:
+        print(f"check_views: {spares} spare cells listed as the netlist holds them")
     print("check_views: passed")
 
 
