@@ -59,3 +59,18 @@ hrm_pfc,setup_slack_ns,0.020391
 hrm_pfc,synth_cells,53634
 hrm_pfc,timed_endpoints,58375
 hrm_pfc,wire_length_um,444443
+hrm_spare,bench_admit_latency_cycles,7
+hrm_spare,bench_cycles,4046
+hrm_spare,bench_updates_per_ns,3.4014
+hrm_spare,cell_area_um2,9090.94
+hrm_spare,core_area_um2,17729.3
+hrm_spare,die_area_um2,18923.7
+hrm_spare,excepted_endpoints,0
+hrm_spare,exceptions,1
+hrm_spare,hold_slack_ns,0.008877
+hrm_spare,period_ns,1.176
+hrm_spare,power_mw,34.0679
+hrm_spare,setup_slack_ns,0.025705
+hrm_spare,synth_cells,52439
+hrm_spare,timed_endpoints,58423
+hrm_spare,wire_length_um,438765

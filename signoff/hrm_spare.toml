@@ -73,3 +73,13 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole words, so address bits 1:0 are ignored, and no register is wider than 26 bits"
 
+
+# the build's own targets on what the spare cells cost, from the plan in the record of run 19: the trial's cell area
+# of 9,091 um2 (release 1.5's 8,983 and 108 um2 of spares) and leakage of 1.114 mW, each plus about 1%
+[[goal]]
+figure = "cell_area_um2"
+max = 9180
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.13
