@@ -1,13 +1,14 @@
 Run 18: release 1.5, the low-power build, signed off
 =====================================================
 
-Run 18 built commit c1b3da1 from a clean checkout in /work/rel18, with
-build/ a link to an empty folder and an empty HOME, and ran ``make signoff
-SIGNOFF_ARGS=--record`` and then ``make release`` there. The first signs off
-the four configurations one after another after the project's own checks;
-the second runs the four with ``--release``, each on its own folder. An earlier start of the same run on commit ecaa992 was stopped after
-16 minutes to take in the wrapper proof (``make lp-wrapper-proof``), so that
-the signing commit carries every own check.
+Run 18 built commit c1b3da1 in a clean checkout, with build/ linked to an
+empty folder and an empty HOME, and ran ``make signoff
+SIGNOFF_ARGS=--record`` and then ``make release`` in that checkout. The
+first signs off the four configurations one after another after the
+project's own checks, and the second runs the four with ``--release``, each
+on its own folder. An earlier start of the same run on commit ecaa992 was
+stopped after 16 minutes to take in the wrapper proof (``make
+lp-wrapper-proof``), so that the signing commit carries every own check.
 
 Verdicts
 --------
