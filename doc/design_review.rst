@@ -12,6 +12,8 @@ per priority in IEEE 802.1Qbb. Findings G1 to G4 come from a reading of the
 plan of release 1.5, the register file clocks gated per bank, for failures at
 limits, on errors and at mode changes. Each was given a directed test or a
 timing check, which was run on the design as it stood before any change.
+Findings M1 to M4 come from a reading of the plan of release 1.6, spare cells
+in the low-power build, against the project's flow, checks and budgets.
 
 The run names in the last column are runs of the top-level testbench
 (``+test=NAME``) or flow runs recorded in runs/.
@@ -238,3 +240,54 @@ The run names in the last column are runs of the top-level testbench
        reason.
      - four-state reset simulation of release 1.5's RTL
        (``make lp-fourstate``)
+   * - M1
+     - Spare flip-flops made right after global placement reach the scan
+       stitching, which traces every scan flip-flop's clock to a port and
+       stops on a clock tied low. Made after it, they fail the flow's setup
+       check (unclocked register pins), the chain cover check (scan
+       flip-flops on no chain) and the scan shift simulation (more
+       flip-flops than the chains hold).
+     - serious
+     - The spares are made in the tree stage, after the stitching, the tree
+       and its repair, under one name pattern (``spare_*``). The setup check,
+       the chain cover check and the scan shift simulation leave the spare
+       flip-flops out by that pattern and count them.
+     - the spare build's tree stage database through the flow's setup check
+       and the floorplan check (``make spare-ci``, 96 spare flip-flops left
+       out); scan shift through all eight chains of the routed netlist
+       (``make spare-checks``); releases 1.0 to 1.5 rebuilt byte for byte
+       (run 20)
+   * - M2
+     - With two rows of groups per stripe at quarter heights, a site on a
+       stripe boundary above bank 0's column (x = 39.0 um) lies 20.3 um from
+       the nearest spare flip-flop, other arrangements pass by about 0.1 um,
+       and later legalization moves spares that are not fixed.
+     - moderate
+     - Four groups on every stripe boundary and core edge, between the banks
+       of adjacent stripes, with seven in each stripe, so that every site lies
+       within 16.6 um of a group's point. The spares are fixed where they are
+       first placed.
+     - the distance rule of the floorplan check on the tree stage's and the
+       routed database (worst 18.79 um, run 19), and its bad input, a group
+       moved 12 um north (``make spare-test-checks``)
+   * - M3
+     - A metal-only fix cannot reach the tightest paths. An RVT ``AO22x1``
+       takes about 73 ps at SS before its wire, against +23.4 ps on the
+       register file reads into stage A in release 1.5, and release 1.3's
+       patch closed only after 1,958 threshold swaps on base cells, which
+       change base layers.
+     - moderate
+     - The specification names the path classes that a metal-only fix can
+       reach (ends with more than about 80 ps of setup slack) and drops
+       release 1.3 as a precedent.
+     - ends above 80 ps by class on the routed layout
+       (scripts/path_classes.tcl, runs 19 and 20)
+   * - M4
+     - The plan's mix named a clock gate but held none, and one flip-flop a
+       group, so an enabled register would need a hold multiplexer per bit,
+       and an 8-bit field would draw on eight groups about 20 um apart.
+     - moderate
+     - Each group holds two ``SDFHx1`` and one ``ICGx1``, all inputs tied
+       low.
+     - spare counts by kind and group in the floorplan check (48 groups of
+       the mix, runs 19 and 20)

@@ -600,3 +600,94 @@ M5         0.12 um     2.016 um     2.2 mA on each strap over 28 um, fed    1.4 
 
 The register files therefore set the drop at about 14 mV (2.0%). SLVT cells are at most 28% of all cells. The
 measured sizes, utilization and drop are in the run records.
+
+Spare cells
+-----------
+
+The build that the chip takes at 850 MHz (``hrm_spare``, release 1.6) holds
+48 groups of spare cells, so that a small logic fix after tape-out can be
+made on the metal and via layers alone. Its function, RTL, constraints, clock
+gates and trees are those of the low-power build. Every group holds the same
+cells, all RVT:
+
+=============  =========  ========
+cell           a group    in all
+=============  =========  ========
+``INVx2``      2          96
+``NAND2x1``    2          96
+``NOR2x1``     2          96
+``AND2x2``     1          48
+``OR2x2``      1          48
+``AO22x1``     1          48
+``AOI22x1``    1          48
+``XOR2x1``     1          48
+``BUFx4f``     1          48
+``SDFHx1``     2          96
+``ICGx1``      1          48
+``TIELOx1``    1          48
+all            16         768
+=============  =========  ========
+
+One group can build a register pair with an enable through its clock gate, a
+synchronous reset and true outputs. The 36 inputs of a group, clock and scan
+pins included, are tied to the group's own ``TIELOx1`` and every output is
+left open, so no spare is on a clock net, a scan chain or a timed path, and
+the spares draw only leakage. The cells are named ``spare_GG_KIND_N`` and the
+tie ``spare_GG_tie``, and every check of the project finds them by that name.
+
+Every row site lies within 20 um (Manhattan, to the cell's centre) of a spare
+of each kind. The groups are centred on fixed points, seven in each pipeline
+stripe and four on each stripe boundary and core edge, where the bank columns
+leave sites that no point inside a stripe reaches. Heights are given as a
+share of the stripe above its south edge, and the edge points lie 1.5 um
+inside the core:
+
+==========================  =================================================
+where                       points (x in um)
+==========================  =================================================
+west of bank 0              7.2 at 0.22, 20.4 at 0.48, 6.7 at 0.78
+channel                     49.3 at 0.30, 48.8 at 0.68
+east of bank 1              78.7 at 0.53, 100.4 at 0.50
+boundaries and core edges   29.9, 68.2, 88.8 and 108.7
+==========================  =================================================
+
+Every row site lies within 16.6 um of a point, which leaves 3.4 um for the
+spread of a group's cells around it. The tree stage makes the spares once
+the clock trees and their repair are placed, on the free sites nearest each
+point, and fixes them there, so that no design cell moves for them and later
+legalization moves the design around them. The gates, clock gates and ties
+are ``dont_touch``. The flip-flops are not, because the tree builder stops on
+a ``dont_touch`` flip-flop.
+
+A metal-only fix takes a spare's inputs off its tie and its output onto the
+logic, and keeps every cell's place and threshold voltage. It must lift
+``dont_touch`` from the spare and from its tie net. A spare flip-flop that
+it uses is clocked from the nearest leaf net of its clock, or through a spare
+clock gate, keeps its scan enable and scan input tied low and stays out of
+the chains, and the change's record must say so.
+
+A spare gate at RVT takes about 70 ps at SS before its wire, so a fix can
+reach only ends with more than about 80 ps of setup slack at the spare's
+place. The routed layout of run 19, timed by the flow at SS with its own
+parasitics, has these ends by class (a path may count in more than one):
+
+========================================  ======  ==============  =========
+class                                     ends    over 80 ps      worst
+========================================  ======  ==============  =========
+register file read to stage A             1,668   286             +21.3 ps
+stage A compares                          40      29              +25.4 ps
+stage A sums                              3,296   1,722           +21.3 ps
+pool view and totals                      1,240   1,217           +25.0 ps
+ports in                                  9,835   9,834           +55.9 ps
+ports out                                 173     173             +262.4 ps
+register file gate enables                16      16              +442.6 ps
+stage L and the rest of its group         5,280   5,258           +61.8 ps
+stage W and the rest of its group         676     669             +27.4 ps
+AXI slave and configuration               1,211   1,211           +120.7 ps
+========================================  ======  ==============  =========
+
+Configuration, pause and lock control, the AXI slave and the output side can
+therefore be changed on metal. Stage A's loop and the register file reads
+cannot, because most of their ends lie within 80 ps of the clock, and a fix
+there needs new base layers. Release 1.3's patch is no precedent, because it
+closed only after threshold swaps on base cells.

@@ -30,6 +30,8 @@ run  commit   stage reached       WNS    TNS  hold   overflow  DRC   cell area  
 17   4a453a4  low-power trial,    +27.4  0    +10.1  1         0     9,138 um2   59,778
               sign-off
 18   c1b3da1  release 1.5, PASS   +25.3  0    +8.7   1         0     8,983 um2   58,501
+19   6cf6e05  spare trial,        +25.7  0    +8.9   1         0     9,091 um2   59,251
+              sign-off
 ===  =======  ==================  =====  ===  =====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -101,6 +103,15 @@ the release bars. Its row gives the low-power build's figures (hrm_lp);
 the others' are those of runs 10, 14 and 16, whose routed DEFs it rebuilt
 byte for byte. The overflow of runs 17 and 18 is the low-power build's,
 which detailed routing cleared.
+
+Run 19 is the trial of release 1.6, the low-power build laid out again with
+48 groups of spare cells (``hrm_spare``). It laid the spares out three ways:
+before detailed placement, as planned, the clock tree changed and the flow's
+routed setup estimate fell from +23.4 to +13.2 ps, and made in the tree stage
+on free sites it is +21.3 ps with the tree unchanged. That way was signed off
+in the work tree with ``--record`` (SIGNOFF PASS), and its record holds the
+distance rule by kind, the path classes with the ends above 80 ps, the plan
+and its goals.
 
 RTL freeze
 ----------
