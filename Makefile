@@ -373,7 +373,7 @@ $(1)-analysis: $(1)-route route
 
 # continuous integration: synthesis and the flow to global placement, with early sign-off and the floorplan check
 $(1)-ci: $(1)-src platform
-	@$$($(1)_MAKE) early check-floorplan check-flow
+	@$$($(1)_MAKE) $$(or $$($(1)_CI_CHECKS),early check-floorplan check-flow)
 
 # the own checks on the build's routed layout
 $(1)-checks: $(1)-src platform base-views
@@ -400,6 +400,8 @@ $(eval $(call LAYOUT_BUILD,lp,$(LP_CONFIG),$(LP_DIR),grades/lp/design.patch grad
 SPARE_CONFIG := $(DESIGN_NAME)_spare
 SPARE_DIR := build/spare
 SPARE_SETTINGS := $(LP_SETTINGS) SPARE_CELLS=1
+# the spare build's placement is the low-power build's byte for byte, whose early sign-off lp-ci runs
+spare_CI_CHECKS := check-floorplan check-flow
 $(eval $(call LAYOUT_BUILD,spare,$(SPARE_CONFIG),$(SPARE_DIR),,$(SDC_FILES),$(SPARE_SETTINGS),lp))
 
 # the spare cells marked over the spare build's routed layout, for the run records
