@@ -7,6 +7,40 @@ needs to place it, connect it and time it. The ports and registers are in the
 Traunsee-HRM interface specification, and the behaviour behind them in the
 Traunsee-HRM specification.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is the build that the chip takes at 850 MHz, ``hrm_spare``. It is
+the low-power build of release 1.5 laid out again with 48 groups of spare
+cells for a later fix on the metal and via layers alone, and keeps release
+1.5's function, power, clock gates, outline, pins and pin order. No released
+layout before it holds spare cells, so any logic fix after tape-out would
+need new base layers. The spares, their places and what a metal-only fix can
+reach are described in the Traunsee-HRM specification (Spare cells).
+
+==================  ==============================================  ==============================================
+view                low-power build, release 1.5                    spare build, release 1.6
+==================  ==============================================  ==============================================
+folder              build/lp/views (``make lp-views``)              build/spare/views (``make spare-views``)
+``hrm.gds``         build/lp/results (``make lp-gds``)              build/spare/results (``make spare-gds``)
+``hrm.lef``,        equal to release 1.0's                          equal to release 1.0's (``make spare-checks``
+``hrm_pins.csv``                                                    compares them)
+timing models       timed at 850 MHz from its own layout            timed at 850 MHz from its own layout
+``hrm_func.sdc``,   periods 1,176 and 2,352 ps; 10,000 ps           the same
+``hrm_shift.sdc``
+``hrm.v``,          the build's own netlist, with 16 clock gates    the build's own netlist, with the 16 clock
+``hrm.spef``        ``ICGx8DC_ASAP7_75t_R`` at the register files   gates and 768 spare cells
+``hrm_spares.csv``  none                                            each spare cell: instance, cell, group, lower
+                                                                    left corner in um, orientation and tie net
+scan chains         ordered by clock leaf                           ordered by clock leaf; no spare on a chain
+==================  ==============================================  ==============================================
+
+For the chip, the spares change nothing. They are tied low with their
+outputs open, so they add no clock sink, no scan flip-flop and no timed
+path, and draw only leakage. A later metal-only fix changes the block's
+netlist, parasitics and timing models, and is delivered with its own views
+and the list of the spares that it used.
+
 Changes in release 1.5
 ----------------------
 
@@ -270,7 +304,10 @@ buffer hangs two levels above its nearest leaf; its mean insertion delay is
 The low-power build's trees are built afresh with release 1.0's settings but
 for leaves aimed at 45 ps of slew, and each register file's two clock gates
 hang two levels above its nearest leaf. Its mean insertion delay is 263 ps
-at SS and the sign-off's port skew 44 ps (run 18).
+at SS and the sign-off's port skew 44 ps (run 18). The spare build's trees
+are the low-power build's, since its spares are made after the tree, and
+its port skew is 43 ps (run 20). Its spare flip-flops and clock gates have
+their clock pins tied low and are sinks of neither tree.
 
 Resets
 ------
@@ -376,6 +413,10 @@ with release 1.0's grid. Under full traffic on all four pipelines, where each
 bank is read and written in half of the cycles, the clock pins draw about
 18 mW, 6 mW more than at the workload; that case was not simulated.
 
+The spare build draws the same 34.1 mW (run 20). Its 768 spare cells add
+0.0001 mW of leakage at TT and nothing else, and it drops 1.62% on the worst
+rail.
+
 Register files
 --------------
 
@@ -383,8 +424,9 @@ The eight ``fakeregfile_64x64`` instances have no layout in the kit, so they
 are empty cells in the GDS, and the chip's memory compiler output must be
 merged in their place. ``fakeregfile_128x64`` is not used.
 
-In the low-power build each register file's ``rclk`` and ``wclk`` are driven
-by a clock gate of their own (``ICGx8DC_ASAP7_75t_R``) just outside the
-register file's halo, beside the pin. The chip's memory must keep the
-behaviour of ``fakeregfile_64x64`` with a stopped clock: its read data holds
-while ``rclk`` stands still, and nothing is written while ``wclk`` does.
+In the low-power and the spare build each register file's ``rclk`` and
+``wclk`` are driven by a clock gate of their own (``ICGx8DC_ASAP7_75t_R``)
+just outside the register file's halo, beside the pin. The chip's memory must
+keep the behaviour of ``fakeregfile_64x64`` with a stopped clock: its read
+data holds while ``rclk`` stands still, and nothing is written while ``wclk``
+does.

@@ -1,18 +1,21 @@
 Releases
 ========
 
-Traunsee-HRM has been released six times since its RTL freeze. Release 1.0
+Traunsee-HRM has been released seven times since its RTL freeze. Release 1.0
 is the tree's RTL laid out by the flow. Releases 1.1, 1.2 and 1.3 bring the
 flow control change of design review finding E1 into release 1.0's routed
 database by ECO, each one replacing the one before. Release 1.4 adds a
 950 MHz grade and release 1.5 a low-power build of the 850 MHz block, both
 laid out afresh from release 1.3's sources in release 1.0's outline, pins and
-pin order. Four builds stand in the tree, each with its own sign-off
-configuration in signoff/.
+pin order. Release 1.6 lays the low-power build out again with spare cells
+for metal-only fixes. Five builds stand in the tree, each with its own
+sign-off configuration in signoff/.
 
 =======  =========  ==========================================  ======  =======
 release  build      content                                     run     commit
 =======  =========  ==========================================  ======  =======
+1.6      hrm_spare  the low-power build with 48 groups of       20      364e24d
+                    spare cells
 1.5      hrm_lp     low-power build, 850 MHz, register file     18      c1b3da1
                     clocks gated per bank
 1.4      hrm_950    950 MHz grade                               16      b8f5472
@@ -71,6 +74,103 @@ plans)                                                        67.0); 9,106 um2  
 
 The locked limits set a ceiling of 100,000 cells, which leaves room for
 synthesis settings, while the specification plans about 50,000.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the spare build ``hrm_spare`` (signoff/hrm_spare.toml), the
+build that the chip takes at 850 MHz, and releases 1.0, 1.3, 1.4 and 1.5
+build what they built before. It is release 1.5's low-power build, from the
+same sources (``make lp-src``), settings, outline, pins and floorplan, laid
+out again in build/spare with 48 groups of spare cells for a later fix on
+the metal and via layers alone. The spares, their places and the reach of a
+metal-only fix are in the specification (Spare cells). The build's figures
+below come from run 20 (commit 364e24d), and the way the spares are made
+from run 19's trial (commit 6cf6e05).
+
+Run 20 was a whole ``make signoff`` from a clean checkout of commit 364e24d,
+with build/ a link to an empty folder and an empty HOME. After the project's
+own checks it ran the five sign-offs two at a time and printed SIGNOFF PASS
+for all five in 132 minutes. ``make release`` in the same checkout ran the
+five with ``--release`` three at a time, for time. The kernel killed release
+1.0's run for memory four minutes in, and ``make release`` ended with exit
+1; that run was repeated by hand with the same command beside the spare
+build's, and all five printed SIGNOFF PASS with nothing open. The commits after 364e24d change CI's goal
+for the spare build, the run records and the documents. The routed DEFs of releases 1.0, 1.3, 1.4 and 1.5 from run 20
+are byte for byte those of a rebuild of release 1.5's commit dcc7775, whose
+hashes run 20's record gives. Run 18's own files were on a machine that has
+since been replaced, so they were not compared.
+
+The tree stage makes the spares after the tree, the scan order by leaf and
+the tree's repair (``SPARE_CELLS=1``, flow/spare.tcl), on the free sites
+nearest each group's point, fixed there, with the gates, clock gates and
+ties ``dont_touch``. Made before detailed placement, as planned, they moved
+2,080 design cells, the tree changed and the flow's routed setup estimate
+fell by 10 ps. Made in the tree stage, the tree is release 1.5's. The
+project's checks on the build:
+
+- The floorplan check, on the tree stage's and the routed database, counts
+  48 groups of the mix (720 spares and 48 ties), every input on its group's
+  tie, every output open, no spare on a clock net or a chain, every spare
+  fixed and the 20 um rule (worst 18.79 um, ``ICGx1``). It fails on a spare
+  input moved onto a signal net and on a group moved 12 um (``make
+  spare-test-checks``).
+- The flow's setup check, the chain cover check and the scan shift
+  simulation leave out the 96 spare flip-flops by name and count them.
+- The views check compares the spare list with the netlist, and fails on a
+  list without one spare (``make spare-test-views``).
+- ``make spare-checks`` adds the GDS picture, scan shift through all eight
+  chains, the routed and withdrawn-shape checks, equivalence of the routed
+  netlist with the build's RTL, the views check at 850 MHz and the abstract
+  check against release 1.0's.
+
+The build against release 1.5 (run 18):
+
+===========================  =====================  =====================
+figure                       release 1.5 (run 18)   release 1.6 (run 20)
+===========================  =====================  =====================
+setup at SS                  +25.3 ps               +25.7 ps
+hold at FF                   +8.7 ps                +8.9 ps
+TNS                          0                      0
+placed cells                 58,501                 59,251
+cell area                    8,983.3 um2            9,090.9 um2
+utilization                  61.8%                  62.5%
+SLVT, LVT, RVT               7.4, 9.8, 82.7%        7.3, 9.7, 82.9%
+hold buffers                 1,651                  1,633
+wire                         438,337 um             438,765 um
+power at the workload        34.07 mW               34.07 mW
+leakage at TT                1.113 mW               1.114 mW
+IR drop, worst rail          1.77%                  1.62%
+port skew                    44 ps                  43 ps
+spare cells                  none                   768 (48 groups)
+===========================  =====================  =====================
+
+Hold buffers by the pins that they reach: scan inputs alone 120 (release
+1.5 120), register file inputs 501 (489), flip-flop D pins 727 (734), other
+285 (308). Power by class is release 1.5's to the hundredth of a mW
+(register file clock pins 11.96, clock tree 3.24, sequential 3.46,
+combinational 2.31), and the spares' leakage is 0.0001 mW. The build's goals
+from run 19's plan passed: cell area 9,090.9 um2 (at most 9,180) and leakage
+1.114 mW (at most 1.13).
+
+Open items of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these fails a check.
+
+- The spares are made in the tree stage, not before detailed placement as
+  the plan had them, since that changed the tree and cost 10 ps (run 19).
+  The distance rule is checked on the tree stage's database and the routed
+  one, and the placed database holds no spares.
+- The reach of a metal-only fix is the flow's timing of the routed layout at
+  SS, which reads the worst end 4.4 ps below the sign-off.
+- No metal-only fix has been made. The floorplan and views checks expect
+  every spare tied and listed as built, so a fix must give them the list of
+  the spares that it uses.
+- ``make ci`` takes the build to its tree stage (synthesis, flow, floorplan
+  check with the spare rules, flow checks and the bad inputs); its routing,
+  GDS, views, scan shift, equivalence and sign-off run in ``make signoff``
+  and ``make release``, for time.
 
 Release 1.5
 -----------

@@ -686,8 +686,10 @@ stage W and the rest of its group         676     669             +27.4 ps
 AXI slave and configuration               1,211   1,211           +120.7 ps
 ========================================  ======  ==============  =========
 
-Configuration, pause and lock control, the AXI slave and the output side can
-therefore be changed on metal. Stage A's loop and the register file reads
-cannot, because most of their ends lie within 80 ps of the clock, and a fix
-there needs new base layers. Release 1.3's patch is no precedent, because it
-closed only after threshold swaps on base cells.
+Configuration, pause and lock control, the AXI slave, the ports and the
+output side can therefore be changed on metal, after the few ends in their
+classes with less room are checked. Stage A's loop and the register file
+reads cannot, because most of the register file reads' ends and half of
+stage A's sums lie within 80 ps of the clock, and a fix there needs new base
+layers. Release 1.3's patch is no precedent, because it closed only after
+threshold swaps on base cells.

@@ -32,6 +32,7 @@ run  commit   stage reached       WNS    TNS  hold   overflow  DRC   cell area  
 18   c1b3da1  release 1.5, PASS   +25.3  0    +8.7   1         0     8,983 um2   58,501
 19   6cf6e05  spare trial,        +25.7  0    +8.9   1         0     9,091 um2   59,251
               sign-off
+20   364e24d  release 1.6, PASS   +25.7  0    +8.9   1         0     9,091 um2   59,251
 ===  =======  ==================  =====  ===  =====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -112,6 +113,14 @@ on free sites it is +21.3 ps with the tree unchanged. That way was signed off
 in the work tree with ``--record`` (SIGNOFF PASS), and its record holds the
 distance rule by kind, the path classes with the ends above 80 ps, the plan
 and its goals.
+
+Run 20 is release 1.6: from a clean checkout, ``make signoff`` built all
+five configurations, ran the own checks and printed SIGNOFF PASS for each,
+two sign-offs at a time. ``make release`` in the same checkout, three at a
+time, lost release 1.0's run to the kernel for memory; repeated by hand, it
+passed, and all five printed SIGNOFF PASS with the release bars. Its row gives
+the spare build's figures, which equal run 19's. The routed DEFs of releases
+1.0 to 1.5 are byte for byte those of a rebuild of release 1.5's commit.
 
 RTL freeze
 ----------
