@@ -72,9 +72,6 @@ plans)                                                        67.0); 9,106 um2  
                                                               9,200)                (at most 1.13)
 ======================================  ====================  ====================  ====================  ===============
 
-The locked limits set a ceiling of 100,000 cells, which leaves room for
-synthesis settings, while the specification plans about 50,000.
-
 Release 1.6
 -----------
 

@@ -3,7 +3,7 @@
 # estimate of 1.5 mW at 850 MHz is scaled with the clock and rounded up.
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -3,7 +3,7 @@
 # clock, while each update reads one bank of its pipeline's two and writes one
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -2,7 +2,7 @@
 # unchanged, and power at the workload at most 45 mW, as for the build without spares
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
