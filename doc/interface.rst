@@ -95,9 +95,12 @@ core sees the new value from the ``clk`` cycle that follows that edge.
 
 Read. When ``s_axi_arvalid`` is high, no read is in progress and
 ``axi_rst_n`` is high, the slave raises ``s_axi_arready`` for one cycle.
-``s_axi_rvalid`` rises one or more cycles after the handshake and holds, with
-its data and response, until ``s_axi_rready``. Only a pair counter read waits
-for the core; the number of cycles is not fixed.
+Every read other than a pair counter read raises ``s_axi_rvalid`` at the
+first ``axi_clk`` edge after the handshake edge, and so does a counter read
+issued while the core is in reset. A pair counter read waits for the core
+(see Counter reads in the Traunsee-HRM specification); the number of cycles
+is not fixed. ``s_axi_rvalid`` holds, with its data and response, until
+``s_axi_rready``.
 
 =======  =========  ===========================================================
 resp     code       when
@@ -138,8 +141,13 @@ offset   name             bits    access  meaning
 0x0008   ERRORS           3:0     W1C     sticky release underflow, one bit per
                                           pipeline; cleared by ``rst_n`` or by
                                           writing 1; kept through
-                                          ``axi_rst_n``; an underflow in the
-                                          cycle of the clear wins
+                                          ``axi_rst_n``. A release on the pins
+                                          in cycle *j* that underflows sets
+                                          its flag at the end of its stage W,
+                                          cycle *j*\ +3. A clear acts at its
+                                          write edge: a flag set at that edge
+                                          stays set, and every flag set
+                                          earlier is cleared
 0x0010   SHARED_SIZE      25:0    RW      shared pool size in bytes
 0x0014   RESERVE_SIZE     25:0    RW      common reserve in bytes
 0x0018   QUANTA           15:0    RW      quanta carried by every pause
@@ -165,7 +173,8 @@ Profiles
 ~~~~~~~~
 
 Profile *k* (0 to ``PROFILES`` - 1) is at 0x0100 + 16 x *k*. Offsets of
-profiles at or above ``PROFILES`` are outside the map.
+profiles at or above ``PROFILES`` are outside the map. Every build has
+``PROFILES`` = 5, so profiles 0 to 4 are mapped.
 
 =======  ===============  ======  ======  =======================================
 offset   name             bits    access  meaning
@@ -190,10 +199,17 @@ offset              name                 bits    access  meaning
                                                          whole word from the core
 0x2004 + 8 x pair   COUNTER_HIGH         31:0    RO      bits 63:32 of the last
                                                          snapshot, whatever its pair;
-                                                         zero after ``axi_rst_n``
+                                                         zero after ``axi_rst_n``; a
+                                                         counter read answered
+                                                         SLVERR takes none
 0x3000 + 4 x port   HEADROOM_USAGE       19:0    RO      port headroom usage
 0x3100 + 4 x pipe   PIPE_SHARED          27:0    RO      pipeline shared usage *U*
-0x3110 + 4 x pipe   PIPE_BORROW          27:0    RO      pipeline borrow
+0x3110 + 4 x pipe   PIPE_BORROW          27:0    RO      pipeline borrow, from the
+                                                         borrow register beside the
+                                                         pipeline, the first
+                                                         register of the totals path,
+                                                         one clock behind the *U*
+                                                         that PIPE_SHARED returns
 0x3120              TOTAL_SHARED         29:0    RO      block shared total
 0x3124              TOTAL_BORROW         29:0    RO      block borrow total
 ==================  ===================  ======  ======  ============================

@@ -65,7 +65,8 @@ lock count                      3        holds up to *N* + 1
 ``PROFILES``, the number of threshold profiles, is a parameter from 4 to 16.
 It sets the width of a pair's profile index to ceil(log2(``PROFILES``)) bits.
 An index at or above ``PROFILES`` selects a profile whose fields are all zero
-(factor 2^-7, no guarantee, no XON offset). The planned value is 8.
+(factor 2^-7, no guarantee, no XON offset). Every build has ``PROFILES`` = 5,
+so profile indexes are 3 bits and indexes 5 to 7 select the zero profile.
 
 Counters
 --------
@@ -213,9 +214,9 @@ nothing would re-evaluate it once it was paused and empty, and a pair whose
 packets go to headroom is always set. A release that underflows is judged on
 the cleared pair, so it clears.
 
-The command sets the pair's own target. A port's headroom is sized for one
-round trip of the port, not of each priority, so the first headroom admission
-on a port must pause all of its lossless priorities. Otherwise a priority
+The command sets the pair's own target. A port's headroom is sized per port,
+not per priority, so the first headroom admission on a port must pause all of
+its lossless priorities. Otherwise a priority
 with no bytes of its own, sending at line rate into a full port, is never
 paused and loses packets until space frees. Each port therefore has a
 headroom flag, which is 1 in cycle *k* when the port's headroom usage counter
@@ -232,7 +233,10 @@ Each pair has a pause state (1 means XOFF), a target state and a 3-bit lock
 count, all cleared by the core reset. A block-wide divider gives a lock tick
 every *T* clocks (*T* is the lock period register plus one). The divider and
 the refresh timer count from zero after the core reset, and each pulse comes
-from a register one clock after its compare. In every cycle,
+from a register one clock after its compare. Each timer compares its count
+with its register in every cycle, so a period written below the count ends
+the current one at once, and one written above it lets the count run on to
+it. While REFRESH is 0 the refresh timer holds at zero. In every cycle,
 for every pair, with the command *c* from stage W (none when the pair is not
 in stage P), the headroom flag *H* of the pair's port and the PFC_ENABLE bit
 *E* of the pair's priority as stage P sees it (see Update pipeline and
@@ -258,7 +262,10 @@ update. A pair that resumed less than one lock before its port's first
 headroom admission is therefore paused only when its lock ends. Two applied
 changes of one pair are therefore at least *N* x *T* + 1 clocks apart, and a
 lock lasts between *N* x *T* + 1 and (*N* + 1) x *T* clocks. Software sets
-*N* x *T* to at least one link round trip.
+*N* x *T* to at least one link round trip, and HEADROOM_SIZE to at least what
+the port receives at line rate in (*N* + 1) x *T* clocks plus one round trip,
+plus one packet, because a pair that resumed less than one lock before its
+port's first headroom admission is paused only when its lock ends.
 
 Stage W computes the command of a lossy pair as for any pair, and the target
 follows it whatever *E* is. A change of *E* acts only through wanted and is
@@ -355,9 +362,10 @@ pipeline holds no update. The slave holds the request as a level, cleared by
 the AXI reset, and the core serves it only while the level is held. The read
 passes stages L and A with the same forwarding as an update, so it returns the
 word with every update that was in stage L before it, and it writes nothing.
-It is served in the first cycle in which stage L of that pipeline is empty,
-no earlier than two clocks after the AR handshake. Under a continuous stream
-of updates on that pipeline a counter read waits until the stream has a gap.
+With the AR handshake at edge *a* (an ``axi_clk`` edge), the read is served
+in the first cycle from cycle *a*\ +2 on in which stage L of that pipeline
+holds no update. Under a continuous stream of updates on that pipeline a
+counter read waits until the stream has a gap.
 
 Resets
 ------
@@ -366,8 +374,9 @@ Both resets are active low and synchronous to their own clock, and act at
 every rising edge at which they are low.
 
 ``rst_n`` alone clears the written flags, the pause, target and lock states,
-the usage registers, the pool totals path, the lock and refresh timers, the
-pause generators, the sticky underflow flags and every pipeline valid.
+the usage registers, the headroom flags, the pool totals path, the lock and
+refresh timers, the pause generators, the sticky underflow flags and every
+pipeline valid.
 Configuration is kept, PFC_ENABLE included. An update on the pins in cycle
 *j* is admitted in cycle *j*\ +7 only if ``rst_n`` is high in cycles *j* to
 *j*\ +6; the input registers take no update while ``rst_n`` is low. The core
