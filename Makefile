@@ -341,19 +341,15 @@ check-abstract: views base-views
 # release 1.0's outline and pin order, through one make of that folder for each goal, so that no two goals run the
 # same stage at once. Each build's settings of the flow have their reasons in the record of its trial.
 # $(1) prefix of the goals, $(2) sign-off configuration, $(3) folder, $(4) own patches, $(5) constraints of mode func,
-# $(6) settings of the flow, $(7) the prefix of another build whose sources this one lays out, in place of patches
+# $(6) settings of the flow
 define LAYOUT_BUILD
-$(1)_SRC := $(if $(7),$$($(7)_SRC),$(3)/src)
+$(1)_SRC := $(3)/src
 $(1)_MAKE = $$(MAKE) --no-print-directory FLOW_DIR=$(3) CONFIG=$(2) SDC_FILES="$(5)" \
 	RTL_FILES="$$$$(echo $$($(1)_SRC)/rtl/*.v)" VIEWS_BUILD=$(3) VIEWS_ROUTE=route $(6)
 
-ifeq ($(7),)
 $(1)-src:
 	@env STAMP_DIR=$(3)/stamps LOG_DIR=$(3)/logs $$(REDO) $(1)_src \
 		"$$(ECO_SOURCES) $$(ECO_PATCHES) $(4) flow/eco_src.sh" "$(3)/src/design.json" sh flow/eco_src.sh $(3)/src $$(ECO_PATCHES) $(4)
-else
-$(1)-src: $(7)-src
-endif
 
 $(1)-place $(1)-cts $(1)-route $(1)-gds $(1)-views: $(1)-%: $(1)-src platform
 	@$$($(1)_MAKE) $$*
@@ -371,9 +367,10 @@ $(1)-analysis: $(1)-route route
 	CHECK_DB=$(3)/results/8_route.odb CHECK_SPEF=$(3)/results/8_route.spef CHECK_OUT=$(3)/reports/hold_starts.rpt \
 		env PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILES="$(5)" $$(PNR_CMD) scripts/hold_starts.tcl
 
-# continuous integration: synthesis and the flow to global placement, with early sign-off and the floorplan check
+# continuous integration: synthesis and the flow to global placement (with spares, to the tree stage), with early
+# sign-off and the floorplan check
 $(1)-ci: $(1)-src platform
-	@$$($(1)_MAKE) $$(or $$($(1)_CI_CHECKS),early check-floorplan check-flow)
+	@$$($(1)_MAKE) early check-floorplan check-flow
 
 # the own checks on the build's routed layout
 $(1)-checks: $(1)-src platform base-views
@@ -383,10 +380,14 @@ endef
 PATH_CLASSES = env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1)/results REPORTS_DIR=$(1)/reports SDC_FILES="$(2)" \
 	$(PNR_CMD) scripts/path_classes.tcl
 
+# the fixes of the builds that are still delivered, the grade and the spare build, applied after their own patches:
+# the counter read's wait bounded at 512 cycles
+FIX_PATCHES := $(sort $(wildcard fixes/counter_wait/*.patch))
+
 # release 1.4: the 950 MHz grade, with the grade's clocks (grades/950/design.patch)
 GRADE_CONFIG := $(DESIGN_NAME)_950
 GRADE_DIR := build/grade_950
-$(eval $(call LAYOUT_BUILD,grade,$(GRADE_CONFIG),$(GRADE_DIR),grades/950/design.patch,\
+$(eval $(call LAYOUT_BUILD,grade,$(GRADE_CONFIG),$(GRADE_DIR),grades/950/design.patch $(FIX_PATCHES),\
 	constraints/hrm_950_func.sdc constraints/hrm_ports.sdc,SCAN_ORDER=leaf RF_CLOCK_LEVELS=2))
 
 # release 1.5: the 850 MHz block with its register file clocks gated per bank (grades/lp: the register file wrapper,
@@ -396,13 +397,13 @@ LP_DIR := build/lp
 LP_SETTINGS := SCAN_ORDER=leaf RF_CLOCK_LEVELS=2 RF_CLOCK_GATES=ICGx8DC CTS_ARGS="$(LP_CTS_ARGS)"
 $(eval $(call LAYOUT_BUILD,lp,$(LP_CONFIG),$(LP_DIR),grades/lp/design.patch grades/lp/rtl.patch,$(SDC_FILES),$(LP_SETTINGS)))
 
-# release 1.6: release 1.5's sources laid out again with groups of spare cells for metal-only fixes
+# release 1.6: release 1.5's sources in a copy of their own (grades/spare: its paths), with the fixes, laid out again
+# with groups of spare cells for metal-only fixes
 SPARE_CONFIG := $(DESIGN_NAME)_spare
 SPARE_DIR := build/spare
 SPARE_SETTINGS := $(LP_SETTINGS) SPARE_CELLS=1
-# the spare build's placement is the low-power build's byte for byte, whose early sign-off lp-ci runs
-spare_CI_CHECKS := check-floorplan check-flow
-$(eval $(call LAYOUT_BUILD,spare,$(SPARE_CONFIG),$(SPARE_DIR),,$(SDC_FILES),$(SPARE_SETTINGS),lp))
+$(eval $(call LAYOUT_BUILD,spare,$(SPARE_CONFIG),$(SPARE_DIR),grades/lp/design.patch grades/lp/rtl.patch \
+	grades/spare/design.patch $(FIX_PATCHES),$(SDC_FILES),$(SPARE_SETTINGS)))
 
 # the spare cells marked over the spare build's routed layout, for the run records
 SPARE_PICTURE := $(SPARE_DIR)/reports/$(DESIGN_NAME)_spares.png
@@ -460,6 +461,32 @@ lp-test-checks: lp-place eco-src
 		test $$? -ne 0 && grep -q '^RTL EQUIVALENCE FAIL: [1-9][0-9]* of [0-9]* points unproven' $(LP_BAD_DIR)/rtl_equivalence.log \
 		|| { echo "the RTL equivalence did not fail on bank 0 read with bank 1's enable"; exit 1; }
 	@echo "lp-test-checks: each check failed on its bad input"
+
+# the fixed sources: no control output unknown after either reset in the grade's and the spare build's copies, and the
+# spare build's copy equal to the grade's outside the register file wrapper, which is the low-power build's file
+grade-fourstate: grade-src
+	$(FOURSTATE_CMD) --root $(GRADE_DIR)/src
+
+spare-fourstate: spare-src
+	$(FOURSTATE_CMD) --root $(SPARE_DIR)/src
+
+.PHONY: grade-fourstate spare-fourstate spare-rtl-equivalence spare-test-bench
+spare-rtl-equivalence: spare-src grade-src lp-src
+	@cmp $(LP_DIR)/src/rtl/hrm_sram.v $(SPARE_DIR)/src/rtl/hrm_sram.v \
+		|| { echo "the spare build's register file wrapper differs from the low-power build's"; exit 1; }
+	$(RTL_EQUIV_CMD) --gold $(GRADE_DIR)/src --gate $(SPARE_DIR)/src --box hrm_sram --box-pin scan_en=scan_en \
+		--constant scan_en=0 --work $(SPARE_DIR)/rtl_equivalence
+
+# the bench must fail on the spare build's copy without the counter read's wait bound, in the merged run that holds
+# the bound's test
+spare-test-bench: spare-src
+	@sh $(SPARE_DIR)/src/tb/run_bench.sh --rtl-sed tests/cases/counter_wait_unbounded.sed "+test=axi,counter_wait" \
+		> $(SPARE_DIR)/counter_wait_bad.log 2>&1; \
+		test $$? -ne 0 && grep -q '^FAIL +test=axi,counter_wait' $(SPARE_DIR)/counter_wait_bad.log \
+		&& grep -q 'BENCH FAIL counter read 2048 not answered at edge a+514' \
+		'$(SPARE_DIR)/src/build/bench/test-axi,counter_wait.log' \
+		|| { echo "the bench did not fail on a counter read that is never refused"; exit 1; }
+	@echo "spare-test-bench: the bench failed on a counter read without its bound"
 
 # the floorplan check must fail on a spare input moved off its tie onto a signal net, and on a group of spares moved
 # 12 um away from its point
@@ -559,21 +586,35 @@ bench:
 		|| { echo "the model check did not fail on the wrong case at line 31"; exit 1; }
 	@echo "bench: the model check failed on its wrong case"
 
-# sign-off of the sources alone: lock, design, bench on the RTL, coverage and mutants, for release 1.0 and the ECO
+# sign-off of the sources alone: lock, design, bench on the RTL, coverage and mutants, for release 1.0, the ECO, and
+# the two delivered builds, whose sources carry the fixes
+FUNCTION = signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	--out build/signoff/$(1)_function
+.PHONY: function-spare function-grade
 function: eco-src
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-		--out build/signoff/$(DESIGN_NAME)_function
-	signoff run signoff/$(ECO_CONFIG).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-		--out build/signoff/$(ECO_CONFIG)_function
+	$(call FUNCTION,$(DESIGN_NAME))
+	$(call FUNCTION,$(ECO_CONFIG))
+
+function-spare: spare-src
+	$(call FUNCTION,$(SPARE_CONFIG))
+
+function-grade: grade-src
+	$(call FUNCTION,$(GRADE_CONFIG))
+
+# the spare build's CI goal, then its bad inputs, which must not run the flow in build/spare at the same time
+.PHONY: spare-ci-checks
+spare-ci-checks: spare-ci
+	@$(MAKE) --no-print-directory spare-test-checks
 
 # continuous integration, the README's test command: the sources' checks and the layout's side by side
 ci:
-	$(MAKE) -j 2 ci-sources ci-layout
+	$(MAKE) -j 3 ci-sources ci-layout
 	@echo "ci: passed"
 
-ci-sources: bench eco-bench function fourstate eco-fourstate test-fourstate lp-fourstate lp-wrapper
+ci-sources: bench eco-bench function function-spare function-grade fourstate eco-fourstate test-fourstate lp-fourstate \
+	lp-wrapper grade-fourstate spare-fourstate spare-rtl-equivalence spare-test-bench
 
-ci-layout: grade-ci lp-ci spare-ci spare-test-checks lp-wrapper-proof ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
+ci-layout: grade-ci lp-ci spare-ci-checks lp-wrapper-proof ci-flow equivalence early eco-frozen eco-equivalence eco-early eco-check-flow eco-check-floorplan check-views \
 	check-abstract eco-scan-sim eco-check-routed test-checks
 
 # the whole sign-off of the five configurations from a clean checkout, with the project's own checks
@@ -587,8 +628,8 @@ SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CORES ?= 6
 OWN_CHECKS := eco-frozen image scan-sim fourstate check-routed check-withdrawn equivalence \
 	eco-image eco-scan-sim eco-fourstate eco-check-routed eco-check-withdrawn eco-equivalence check-views check-abstract \
-	grade-checks lp-checks lp-fourstate lp-wrapper lp-wrapper-proof lp-rtl-equivalence lp-test-checks \
-	spare-checks spare-test-checks spare-test-views
+	grade-checks grade-fourstate lp-checks lp-fourstate lp-wrapper lp-wrapper-proof lp-rtl-equivalence lp-test-checks \
+	spare-checks spare-fourstate spare-rtl-equivalence spare-test-bench spare-test-checks spare-test-views
 # $(1) suffix of each run's folder and log, $(2) the runs' arguments, $(3) how many at a time
 RUN_CONFIGS = mkdir -p build/signoff; rm -f $(CONFIGS:%=build/signoff/%$(1).exit); \
 	printf '%s\n' $(CONFIGS) | xargs -P $(3) -I CONFIG sh -c \

@@ -98,16 +98,23 @@ Read. When ``s_axi_arvalid`` is high, no read is in progress and
 Every read other than a pair counter read raises ``s_axi_rvalid`` at the
 first ``axi_clk`` edge after the handshake edge, and so does a counter read
 issued while the core is in reset. A pair counter read waits for the core
-(see Counter reads in the Traunsee-HRM specification); the number of cycles
-is not fixed. ``s_axi_rvalid`` holds, with its data and response, until
+(see Counter reads in the Traunsee-HRM specification). With the handshake at
+``clk`` edge *a*, a read served in cycle *s* raises ``s_axi_rvalid`` at the
+first ``axi_clk`` edge from edge *s*\ +2 on, and a refused read raises it at
+edge *a*\ +514 with SLVERR. In the builds of release 1.7 every counter read
+is therefore answered by edge *a*\ +516, the 258th ``axi_clk`` edge after
+the handshake edge, and in earlier builds a counter read has no such bound.
+``s_axi_rvalid`` holds, with its data and response, until
 ``s_axi_rready``.
 
 =======  =========  ===========================================================
 resp     code       when
 =======  =========  ===========================================================
 OKAY     0          a mapped register
-SLVERR   2          a pair counter read that meets a core reset, or is issued
-                    while the core is in reset
+SLVERR   2          a pair counter read that meets a core reset, is issued
+                    while the core is in reset, or is refused because stage L
+                    of its pipeline held an update in each of the 512 cycles
+                    in which it could be served (release 1.7)
 DECERR   3          an address outside the map; a write there changes nothing
                     and a read returns zero
 =======  =========  ===========================================================
@@ -244,7 +251,11 @@ two ports of a pipeline request a pause      one per cycle, round robin from the
 refresh pulse while a port's vector changes  one pause, carrying the vector of its issue cycle
 counter read of a pair with updates in       the word includes every update that was in stage
 flight                                       L before the read was served, and no later one
-counter read under a continuous stream       waits until that pipeline's stage L is empty
+counter read under a continuous stream       served in the first cycle in which that
+                                             pipeline's stage L is empty; in release 1.7
+                                             refused with SLVERR if none comes in 512
+                                             cycles, and in earlier builds held until one
+                                             comes
 configuration write while updates flow       a stage uses the register content of its own
                                              cycle: profile index, profile fields and free pool
                                              in stage L; guarantee, limit and XON offset are

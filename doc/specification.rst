@@ -364,8 +364,14 @@ passes stages L and A with the same forwarding as an update, so it returns the
 word with every update that was in stage L before it, and it writes nothing.
 With the AR handshake at edge *a* (an ``axi_clk`` edge), the read is served
 in the first cycle from cycle *a*\ +2 on in which stage L of that pipeline
-holds no update. Under a continuous stream of updates on that pipeline a
-counter read waits until the stream has a gap.
+holds no update. If stage L holds an update in every one of the 512 cycles
+*a*\ +2 to *a*\ +513, the read is refused. It then never enters stage L, and
+the slave answers SLVERR at edge *a*\ +514, the 257th ``axi_clk`` edge after
+the handshake edge, so that a continuous stream of updates holds the AXI read
+channel for a bounded time and software can retry the read. The bound is in
+the builds of release 1.7, ``hrm_spare`` and ``hrm_950``. In the builds of
+earlier releases a counter read under a continuous stream waits until the
+stream has a gap, and every later read waits behind it.
 
 Resets
 ------

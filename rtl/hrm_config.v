@@ -173,7 +173,7 @@ module hrm_config #(
 
     // sticky underflow flags
     reg [3:0] errors;
-    // the clear is seen at both clk edges of the write strobe, and an underflow pulse at either edge wins
+    // the clear acts at both clk edges of the write strobe, so only an underflow pulse at the second edge survives it
     wire [3:0] errors_clear;
 
     assign errors_clear = (cfg_we && write_address == ADDRESS_ERRORS && cfg_wstrb[0]) ? cfg_wdata[3:0] : 4'd0;

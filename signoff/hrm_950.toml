@@ -1,5 +1,6 @@
 include = "signoff/hrm_950.limits.toml"
-# release 1.3's sources (the tree with eco/pfc_enable's patches) with the grade's clocks, as make grade-src copies them
+# release 1.3's sources (the tree with eco/pfc_enable's patches) with the grade's clocks and the fixes, as make
+# grade-src copies them
 design = "build/grade_950/src/design.json"
 
 # axi_clk is divided from clk outside the block with its rising edges on every second clk edge

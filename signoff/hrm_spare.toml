@@ -1,6 +1,6 @@
 include = "signoff/hrm_spare.limits.toml"
-# release 1.5's sources, as make lp-src copies them, laid out again with groups of spare cells
-design = "build/lp/src/design.json"
+# release 1.5's sources with the fixes, as make spare-src copies them, laid out again with groups of spare cells
+design = "build/spare/src/design.json"
 
 # axi_clk is divided from clk outside the block with its rising edges on every second clk edge
 related_clocks = [["clk", "axi_clk"]]
