@@ -17,18 +17,18 @@ hrm,wire_length_um,430100
 hrm_950,bench_admit_latency_cycles,7
 hrm_950,bench_cycles,4046
 hrm_950,bench_updates_per_ns,3.8001
-hrm_950,cell_area_um2,9106.26
+hrm_950,cell_area_um2,9162.7
 hrm_950,core_area_um2,17729.3
 hrm_950,die_area_um2,18923.7
 hrm_950,excepted_endpoints,0
 hrm_950,exceptions,1
-hrm_950,hold_slack_ns,0.00961
+hrm_950,hold_slack_ns,0.009645
 hrm_950,period_ns,1.0526
-hrm_950,power_mw,66.0255
-hrm_950,setup_slack_ns,0.018777
-hrm_950,synth_cells,52597
-hrm_950,timed_endpoints,58375
-hrm_950,wire_length_um,444954
+hrm_950,power_mw,66.1725
+hrm_950,setup_slack_ns,0.027126
+hrm_950,synth_cells,52921
+hrm_950,timed_endpoints,58575
+hrm_950,wire_length_um,443715
 hrm_lp,bench_admit_latency_cycles,7
 hrm_lp,bench_cycles,4046
 hrm_lp,bench_updates_per_ns,3.4014
@@ -62,15 +62,15 @@ hrm_pfc,wire_length_um,444443
 hrm_spare,bench_admit_latency_cycles,7
 hrm_spare,bench_cycles,4046
 hrm_spare,bench_updates_per_ns,3.4014
-hrm_spare,cell_area_um2,9090.94
+hrm_spare,cell_area_um2,9136.32
 hrm_spare,core_area_um2,17729.3
 hrm_spare,die_area_um2,18923.7
 hrm_spare,excepted_endpoints,0
 hrm_spare,exceptions,1
-hrm_spare,hold_slack_ns,0.008877
+hrm_spare,hold_slack_ns,0.010327
 hrm_spare,period_ns,1.176
-hrm_spare,power_mw,34.0679
-hrm_spare,setup_slack_ns,0.025705
-hrm_spare,synth_cells,52439
-hrm_spare,timed_endpoints,58423
-hrm_spare,wire_length_um,438765
+hrm_spare,power_mw,34.1621
+hrm_spare,setup_slack_ns,0.022398
+hrm_spare,synth_cells,52505
+hrm_spare,timed_endpoints,58623
+hrm_spare,wire_length_um,444401
