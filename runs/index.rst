@@ -33,6 +33,8 @@ run  commit   stage reached       WNS    TNS  hold   overflow  DRC   cell area  
 19   6cf6e05  spare trial,        +25.7  0    +8.9   1         0     9,091 um2   59,251
               sign-off
 20   364e24d  release 1.6, PASS   +25.7  0    +8.9   1         0     9,091 um2   59,251
+21   d336500  release 1.7 trial,  +22.4  0    +10.3  1         0     9,136 um2   59,546
+              sign-off
 ===  =======  ==================  =====  ===  =====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -122,6 +124,13 @@ passed, and all five printed SIGNOFF PASS with the release bars. Its row gives
 the spare build's figures, which equal run 19's. The routed DEFs of releases
 1.0 to 1.5 are byte for byte those of a rebuild of release 1.5's commit.
 
+Run 21 is the trial of release 1.7: the spare build and the grade laid out
+again from sources whose counter read waits at most 512 cycles for a slot
+(fixes/counter_wait), their own checks, and a sign-off of each in the work
+tree with ``--record`` (SIGNOFF PASS for both). Its row gives the spare
+build's figures; the grade's are +27.1 ps, +9.6 ps, overflow 3, 9,163 um2
+and 59,634 cells.
+
 RTL freeze
 ----------
 
@@ -134,4 +143,6 @@ at commit 474ba5d, for the headroom flag of finding S1. The RTL is frozen
 again there, with 52,362 cells at synthesis and a die of 112.320 by 168.480
 um (core 108.0 by 164.16 um). From commit 6566f6e the floorplan sets that
 outline instead of deriving it from each synthesis. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The bound on the counter
+read's wait in release 1.7 has the bench's run ``+test=axi,counter_wait``,
+which fails on the RTL without it.
