@@ -7,6 +7,30 @@ needs to place it, connect it and time it. The ports and registers are in the
 Traunsee-HRM interface specification, and the behaviour behind them in the
 Traunsee-HRM specification.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 lays out the two delivered builds again, the spare build
+``hrm_spare`` that the chip takes at 850 MHz and the 950 MHz grade
+``hrm_950``, from sources that bound the wait of a pair counter read. A
+counter read whose pipeline has an update in stage L in each of the 512
+cycles in which it could be served is refused, and the slave answers it with
+SLVERR and zero data at the 257th ``axi_clk`` edge after its handshake, so
+that an update in every clock no longer holds the AXI read channel, and
+every read behind it, for as long as the stream lasts. Software should read
+the counter again after such an answer. The Traunsee-HRM specification
+(Counter reads) and the interface specification (AXI transfers) give the
+cycles.
+
+Outline, pins, pin order, clocks, constraints, spare groups and scan
+structure stay as in releases 1.6 and 1.4, and ``hrm.lef`` and
+``hrm_pins.csv`` equal release 1.0's (``make spare-checks`` and ``make
+grade-checks`` compare them). The netlist, parasitics, timing models, GDS,
+spare list and scan order come from each build's new layout, so chip timing
+must be run again with them. The fix adds 40 flip-flops on the ``clk``
+chains, eight on each (see Scan). Releases 1.0,
+1.3 and 1.5 in the tree keep the unbounded wait and are not delivered.
+
 Changes in release 1.6
 ----------------------
 
@@ -367,10 +391,13 @@ chains    clock        flip-flops in release 1.3 (run 14)
 6, 7      ``axi_clk``  1,135 each
 ========  ===========  ===================================
 
-The 950 MHz grade's and the low-power build's chains have release 1.3's
-lengths, but each clock domain's flip-flops are ordered by clock leaf once
-the tree is built, so the order differs; it is in
-build/grade_950/reports/scan_chains.rpt and build/lp/reports/scan_chains.rpt.
+The low-power build's chains have release 1.3's lengths, but each clock
+domain's flip-flops are ordered by clock leaf once the tree is built, so the
+order differs; it is in build/lp/reports/scan_chains.rpt. The grade and the
+spare build of release 1.7 are ordered the same way, with chain 0 of 1,552
+flip-flops and chains 1 to 4 of 1,553 each on ``clk`` and release 1.3's
+``axi_clk`` chains, in build/grade_950/reports/scan_chains.rpt and
+build/spare/reports/scan_chains.rpt. The spare flip-flops are on no chain.
 
 In the mode ``shift`` models, the arcs of ``scan_in[i]`` and ``scan_out[i]``
 are related to the clock of chain i, and ``scan_en`` has setup and hold arcs
@@ -413,9 +440,10 @@ with release 1.0's grid. Under full traffic on all four pipelines, where each
 bank is read and written in half of the cycles, the clock pins draw about
 18 mW, 6 mW more than at the workload; that case was not simulated.
 
-The spare build draws the same 34.1 mW (run 20). Its 768 spare cells add
-0.0001 mW of leakage at TT and nothing else, and it drops 1.62% on the worst
-rail.
+The spare build of release 1.7 draws 34.2 mW at the workload and drops
+1.13% on the worst rail, and the grade of release 1.7 draws 66.2 mW and drops
+2.47% (run 22). The 768 spare cells add 0.0001 mW of leakage at TT and
+nothing else.
 
 Register files
 --------------

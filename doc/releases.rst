@@ -1,24 +1,29 @@
 Releases
 ========
 
-Traunsee-HRM has been released seven times since its RTL freeze. Release 1.0
+Traunsee-HRM has been released eight times since its RTL freeze. Release 1.0
 is the tree's RTL laid out by the flow. Releases 1.1, 1.2 and 1.3 bring the
 flow control change of design review finding E1 into release 1.0's routed
 database by ECO, each one replacing the one before. Release 1.4 adds a
 950 MHz grade and release 1.5 a low-power build of the 850 MHz block, both
 laid out afresh from release 1.3's sources in release 1.0's outline, pins and
 pin order. Release 1.6 lays the low-power build out again with spare cells
-for metal-only fixes. Five builds stand in the tree, each with its own
+for metal-only fixes. Release 1.7 bounds the wait of a pair counter read in
+the two builds that are still delivered, the spare build and the grade, and
+lays both out again. Five builds stand in the tree, each with its own
 sign-off configuration in signoff/.
 
 =======  =========  ==========================================  ======  =======
 release  build      content                                     run     commit
 =======  =========  ==========================================  ======  =======
-1.6      hrm_spare  the low-power build with 48 groups of       20      364e24d
-                    spare cells
+1.7      hrm_spare  the spare build and the grade with the      22      607c95d
+         hrm_950    counter read's wait bounded, laid out
+                    again
+1.6                 the low-power build with 48 groups of       20      364e24d
+                    spare cells; replaced by release 1.7
 1.5      hrm_lp     low-power build, 850 MHz, register file     18      c1b3da1
                     clocks gated per bank
-1.4      hrm_950    950 MHz grade                               16      b8f5472
+1.4                 950 MHz grade; replaced by release 1.7      16      b8f5472
 1.3      hrm_pfc    release 1.0's routed database with the ECO  14      d5dbf71
                     of eco/pfc_enable
 1.2                 replaced by release 1.3                     13      5f6277b
@@ -32,45 +37,125 @@ Release 1.2 itself is commit 61ff464, which records run 13.
 Targets of the builds
 ---------------------
 
-The table gives the specification's targets against the builds of releases
-1.3, 1.4 and 1.5, with the project's own check of each where it has one.
-Release 1.3's figures come from run 14 (commit d5dbf71), the grade's from run
-16 (commit b8f5472) and the low-power build's from run 18 (commit c1b3da1).
+The table gives the specification's targets against release 1.3, release
+1.7's grade and release 1.5, with the project's own check of each where it
+has one. Release 1.3's figures come from run 14 (commit d5dbf71), the
+grade's from run 22 (commit 607c95d) and the low-power build's from run 18
+(commit c1b3da1). The README gives the spare build's, and the sections below
+those of release 1.4's grade.
 
 ======================================  ====================  ====================  ====================  ===============
-target (the specification's)            release 1.3, 850 MHz  grade, 950 MHz        low-power, 850 MHz    own check
+target (the specification's)            release 1.3, 850 MHz  grade 1.7, 950 MHz    low-power, 850 MHz    own check
 ======================================  ====================  ====================  ====================  ===============
-core clock at SS with 5% OCV            +20.4 ps setup slack  +18.8 ps setup slack  +25.3 ps setup slack
+core clock at SS with 5% OCV            +20.4 ps setup slack  +27.1 ps setup slack  +25.3 ps setup slack
 hold at FF                              +8.2 ps               +9.6 ps               +8.7 ps
 AXI clock at half, synchronous          met in mode func,     met in mode func,     met in mode func,
-                                        23 ps pin skew        21 ps port skew       44 ps port skew
-scan shift at 100 MHz, ``scan_en``      +4.35 ns setup        +4.49 ns setup        +4.41 ns setup
+                                        23 ps pin skew        23 ps port skew       44 ps port skew
+scan shift at 100 MHz, ``scan_en``      +4.35 ns setup        +4.48 ns setup        +4.41 ns setup
 timed
 4 updates a clock (3.4 and 3.8 per ns)  3.4014 per ns         3.8001 per ns         3.4014 per ns         bench
                                                                                                           test=workload
 admit latency 7 clocks                  7 (8.23 ns)           7 (7.37 ns)           7 (8.23 ns)           bench
                                                                                                           test=workload
-about 50,000 cells                      53,634 at synthesis   52,597 at synthesis   52,439 at synthesis   PROFILES = 5
+about 50,000 cells                      53,634 at synthesis   52,921 at synthesis   52,439 at synthesis   PROFILES = 5
 eight 64x64 register files, no 128x64   8; none found         8; none found         8; none found         check-withdrawn
 1.5:1 outline frozen at 53%             112.32 x 168.48 um    112.32 x 168.48 um    112.32 x 168.48 um    frozen outline
 signals on M1 to M7, grid on M8, M9     met                   met                   met                   check-routed
 IR drop within 3% per rail              2.21% worst rail      2.47% worst rail      1.77% worst rail
                                         (1.5 mW a register    (1.7 mW a register    (1.5 mW a register
                                         file)                 file)                 file)
-SLVT at most 28% of cells               11.4%                 8.0%                  7.4%                  check-routed
+SLVT at most 28% of cells               11.4%                 12.9%                 7.4%                  check-routed
 pins by side in pipeline order          met, equal to 1.0's   met, equal to 1.0's   met, equal to 1.0's   check-abstract
 DRC, LVS, routing                       0 markers, clean      0 markers, clean      0 markers, clean
 coverage 90% of lines and branches      100%, 100%            100%, 100%            100%, 100%
 mutants 26 of 30, 14 of 20 in control   28 of 30, 20 of 20    28 of 30, 20 of 20    28 of 30, 20 of 20
 timing models not optimistic            within 1 ps of the    within 1 ps of the    within 1 ps of the    check-views
                                         block's own timing    block's own timing    block's own timing
-power at the workload (low-power        59.1 mW               66.0 mW               34.1 mW
+power at the workload (low-power        59.1 mW               66.2 mW               34.1 mW
 build: at most 45.0 mW)
-the build's goals (runs 15 and 17's                           66.0 mW (at most      8,983 um2 of cells
-plans)                                                        67.0); 9,106 um2      (at most 9,080);
+the build's goals (runs 15 and 17's                           66.2 mW (at most      8,983 um2 of cells
+plans)                                                        67.0); 9,163 um2      (at most 9,080);
                                                               of cells (at most     leakage 1.113 mW
                                                               9,200)                (at most 1.13)
+counter read answered within 258        no bound              met                   no bound              bench
+``axi_clk`` edges                                                                                         test=axi,
+                                                                                                          counter_wait
 ======================================  ====================  ====================  ====================  ===============
+
+Release 1.7
+-----------
+
+Release 1.7 bounds the wait of a pair counter read in the builds that are
+still delivered, the spare build ``hrm_spare`` that the chip takes at
+850 MHz and the 950 MHz grade ``hrm_950``, and lays both out again with
+their settings, outline, pins and floorplan unchanged. Before it, a counter
+read under an update on its pipeline in every clock was never served, and
+the AXI read channel, with every read behind the counter read, was held for
+as long as the stream lasted. Now a read whose pipeline holds an update in
+stage L in each of the 512 cycles in which it could be served is refused
+and answered SLVERR at the 257th ``axi_clk`` edge after its handshake
+(specification, Counter reads). Releases 1.0, 1.3 and 1.5 keep the
+unbounded wait; they stay in the tree to be rebuilt and are not delivered.
+
+The fix is fixes/counter_wait: the RTL, the bench's test ``counter_wait``
+(run ``+test=axi,counter_wait``, so that the bench keeps twelve runs) and
+the run list, which ``make grade-src`` and ``make spare-src`` apply after the
+builds' own patches. The spare build has a copy of its own sources
+(build/spare/src, paths from grades/spare/design.patch), so that the
+low-power build stays release 1.5. The build's figures below come from
+run 22 (commit 607c95d), and the trial that planned them from run 21.
+
+Run 22 was a whole ``make signoff`` from a clean checkout of commit 607c95d,
+with build/ a link to an empty folder and an empty HOME, and printed SIGNOFF
+PASS for all five configurations with the locked planned size of 50,000
+cells. The routed DEFs of releases 1.0, 1.3 and 1.5 are byte for byte run
+20's, and the grade's and the spare build's run 21's. The release bars
+passed on hrm_spare in the same checkout and were not run on the grade's
+new layout.
+
+The project's new checks on the fixed sources are the four-state reset runs
+of both copies (``make grade-fourstate``, ``make spare-fourstate``), the spare
+copy proved equal to the grade's outside the register file wrapper, whose
+file is compared with the low-power build's (``make spare-rtl-equivalence``,
+27,231 points), and the bench failing on the copy without the bound (``make
+spare-test-bench``). With release 1.7, ``make ci`` signs off the sources of
+hrm_spare and hrm_950 (lock, design, bench, coverage and mutants) as it does
+those of hrm and hrm_pfc, runs these checks, and runs the spare build's
+early sign-off, since its placement is no longer the low-power build's.
+
+===========================  ==========  ==========  ==========  ==========
+figure                       spare 1.6   spare 1.7   grade 1.4   grade 1.7
+===========================  ==========  ==========  ==========  ==========
+setup at SS                  +25.7 ps    +22.4 ps    +18.8 ps    +27.1 ps
+hold at FF                   +8.9 ps     +10.3 ps    +9.6 ps     +9.6 ps
+synthesized cells            52,439      52,505      52,597      52,921
+placed cells                 59,251      59,546      59,349      59,634
+cell area                    9,091 um2   9,136 um2   9,106 um2   9,163 um2
+SLVT                         7.3%        7.3%        8.0%        12.9%
+wire                         438,765 um  444,401 um  444,954 um  443,715 um
+power at the workload        34.07 mW    34.16 mW    66.03 mW    66.17 mW
+leakage at TT                1.114 mW    1.115 mW                1.175 mW
+IR drop, worst rail          1.62%       1.13%       2.47%       2.47%
+worst spare distance         18.79 um    18.90 um
+===========================  ==========  ==========  ==========  ==========
+
+The 40 new flip-flops are on the ``clk`` chains, eight on each. Both builds'
+goals hold: the spare build's cell area 9,136 um2 (at most 9,180) and
+leakage 1.115 mW (at most 1.13), the grade's cell area 9,163 um2 (at most
+9,200) and power 66.2 mW (at most 67.0).
+
+Open items of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these fails a check.
+
+- A refused read is kept out of stage L by a term of the wait that changes
+  nothing at the pins: without it, the read could enter stage L in cycle
+  *a*\ +514, after the slave has answered, and its word would be overwritten
+  before any read used it. No bench test covers that term (run 21).
+- Releases 1.0, 1.3 and 1.5 keep the unbounded wait.
+- The fix was laid out afresh, not made with the spares, whose reach is
+  described in the specification (Spare cells).
 
 Release 1.6
 -----------

@@ -409,7 +409,8 @@ clock        period      note
                          coincide with every second rising edge of ``clk``
 ===========  ==========  ===========================================================
 
-The 950 MHz grade (release 1.4) carries the same function at shorter periods:
+The 950 MHz grade (``hrm_950``, release 1.4, laid out again in release 1.7)
+carries the same function at shorter periods:
 
 ===========  ==========  ===========================================================
 clock        period      note
@@ -619,10 +620,12 @@ measured sizes, utilization and drop are in the run records.
 Spare cells
 -----------
 
-The build that the chip takes at 850 MHz (``hrm_spare``, release 1.6) holds
-48 groups of spare cells, so that a small logic fix after tape-out can be
-made on the metal and via layers alone. Its function, RTL, constraints, clock
-gates and trees are those of the low-power build. Every group holds the same
+The build that the chip takes at 850 MHz (``hrm_spare``, release 1.6, laid
+out again in release 1.7) holds 48 groups of spare cells, so that a small
+logic fix after tape-out can be made on the metal and via layers alone. Its
+RTL is the low-power build's with the bound on the counter read's wait (see
+Counter reads), and its constraints, clock gates and trees are made as in the
+low-power build. Every group holds the same
 cells, all RVT:
 
 =============  =========  ========
@@ -683,22 +686,23 @@ the chains, and the change's record must say so.
 
 A spare gate at RVT takes about 70 ps at SS before its wire, so a fix can
 reach only ends with more than about 80 ps of setup slack at the spare's
-place. The routed layout of run 19, timed by the flow at SS with its own
-parasitics, has these ends by class (a path may count in more than one):
+place. The routed layout of release 1.7 (run 22), timed by the flow at SS
+with its own parasitics, has these ends by class (a path may count in more
+than one):
 
 ========================================  ======  ==============  =========
 class                                     ends    over 80 ps      worst
 ========================================  ======  ==============  =========
-register file read to stage A             1,668   286             +21.3 ps
-stage A compares                          40      29              +25.4 ps
-stage A sums                              3,296   1,722           +21.3 ps
-pool view and totals                      1,240   1,217           +25.0 ps
-ports in                                  9,835   9,834           +55.9 ps
-ports out                                 173     173             +262.4 ps
-register file gate enables                16      16              +442.6 ps
-stage L and the rest of its group         5,280   5,258           +61.8 ps
-stage W and the rest of its group         676     669             +27.4 ps
-AXI slave and configuration               1,211   1,211           +120.7 ps
+register file read to stage A             1,668   103             +17.9 ps
+stage A compares                          40      25              +22.7 ps
+stage A sums                              3,296   1,683           +17.9 ps
+pool view and totals                      1,240   1,188           +18.8 ps
+ports in                                  9,875   9,857           +55.9 ps
+ports out                                 173     173             +273.4 ps
+register file gate enables                16      16              +539.6 ps
+stage L and the rest of its group         5,280   5,235           +37.6 ps
+stage W and the rest of its group         676     669             +26.5 ps
+AXI slave and configuration               1,211   1,211           +142.0 ps
 ========================================  ======  ==============  =========
 
 Configuration, pause and lock control, the AXI slave, the ports and the
