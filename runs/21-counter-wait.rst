@@ -94,7 +94,7 @@ synthesized cells      52,439          52,505          52,597          52,921
 placed cells           59,251          59,546          59,349          59,634
 cell area              9,090.9 um2     9,136.3 um2     9,106.3 um2     9,162.7 um2
 SLVT                   7.3%            7.3%            8.0%            12.9%
-hold repair cells      1,633           1,609                           1,349
+hold repair cells      1,633           1,609           1,534           1,349
 wire                   438,765 um      444,401 um      444,954 um      443,715 um
 power at the workload  34.07 mW        34.16 mW        66.03 mW        66.17 mW
 leakage at TT          1.114 mW        1.115 mW                        1.175 mW

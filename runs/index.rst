@@ -35,6 +35,7 @@ run  commit   stage reached       WNS    TNS  hold   overflow  DRC   cell area  
 20   364e24d  release 1.6, PASS   +25.7  0    +8.9   1         0     9,091 um2   59,251
 21   d336500  release 1.7 trial,  +22.4  0    +10.3  1         0     9,136 um2   59,546
               sign-off
+22   607c95d  release 1.7, PASS   +22.4  0    +10.3  1         0     9,136 um2   59,546
 ===  =======  ==================  =====  ===  =====  ========  ====  ==========  ======
 
 Run 03a is the first whole sign-off of run 03, at eight profiles; 03b the
@@ -130,6 +131,13 @@ again from sources whose counter read waits at most 512 cycles for a slot
 tree with ``--record`` (SIGNOFF PASS for both). Its row gives the spare
 build's figures; the grade's are +27.1 ps, +9.6 ps, overflow 3, 9,163 um2
 and 59,634 cells.
+
+Run 22 is release 1.7: from a clean checkout, ``make signoff`` built all
+five configurations, ran the own checks and printed SIGNOFF PASS for each,
+two sign-offs at a time, with the locked planned size of 50,000 cells. Its
+row gives the spare build's figures, which equal run 21's, as do the
+grade's. The routed DEFs of releases 1.0, 1.3 and 1.5 are byte for byte run
+20's.
 
 RTL freeze
 ----------
