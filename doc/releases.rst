@@ -110,8 +110,8 @@ with build/ a link to an empty folder and an empty HOME, and printed SIGNOFF
 PASS for all five configurations with the locked planned size of 50,000
 cells. The routed DEFs of releases 1.0, 1.3 and 1.5 are byte for byte run
 20's, and the grade's and the spare build's run 21's. The release bars
-passed on hrm_spare in the same checkout and were not run on the grade's
-new layout.
+passed on hrm_spare in the same checkout; on the grade's new layout they
+were started and did not complete in the session.
 
 The project's new checks on the fixed sources are the four-state reset runs
 of both copies (``make grade-fourstate``, ``make spare-fourstate``), the spare

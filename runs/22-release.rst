@@ -37,10 +37,12 @@ The size check of each build against the locked planned size:
 The release bars ran for the build that the chip takes alone, ``signoff run
 signoff/hrm_spare.toml --release`` in the same checkout, beside its own
 sign-off, and printed SIGNOFF PASS (29 passed, nothing open). ``make
-release`` was not run for the other four in this session, for time: the
-grade's release bars are not yet run on its new layout, and those of
-releases 1.0, 1.3 and 1.5 last ran in run 20, on the same routed DEFs with
-the earlier planned size.
+release`` was not run for the other four, for time. The grade's release run
+(``signoff run signoff/hrm_950.toml --release``) was started after the
+sign-offs and stopped unfinished at the end of the session, with every
+check that had reported passed, so the grade's release bars stay open.
+Those of releases 1.0, 1.3 and 1.5 last ran in run 20, on the same routed
+DEFs with the earlier planned size.
 
 The record check passed on all five, so the sign-off's main figures lie
 within 2% of runs/signoff.csv, whose rows of the grade and the spare build
